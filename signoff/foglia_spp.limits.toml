@@ -64,3 +64,8 @@ min = 1000
 [[goal]]
 figure = "bench_slice_events_per_kcycle"
 min = 500
+
+# die fixed at RTL freeze: 302.928 x 270.54 um around the 2x2 slice array
+[[goal]]
+figure = "die_area_um2"
+max = 81960
