@@ -300,4 +300,37 @@ module spp_slice_completion (
     end
   end
 
+  // Oldest outstanding request
+  logic [2:0] oldest_pending;
+
+  always_comb begin
+    oldest_pending = head;
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      if (pending[head + 3'(step)]) begin
+        oldest_pending = head + 3'(step);
+      end
+    end
+  end
+
+  // Slot check of key results
+  // Lookups are served in request order, so a result for any other slot means
+  // the spine has lost or reordered a request. The check is armed by the first
+  // reset and held off during reset, because simulations that start from
+  // random flop states see random results before reset has acted.
+  bit slot_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_check_armed && !reset && key_rsp_valid) begin
+      assert (key_rsp_slot == oldest_pending)
+        else $error("key result for slot %0d, oldest outstanding lookup is in slot %0d",
+                    key_rsp_slot, oldest_pending);
+    end
+  end
+
 endmodule
