@@ -19,6 +19,7 @@ SLICE_FLOW = $(ORFS_MAKE) ORFS_DESIGN=spp_slice \
 	SDC_FILE=$(abspath $(SLICE_SDC)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	$(SLICE_CLOCK_BALANCE) \
 	-o $(SLICE_RESULTS)/1_2_yosys.v \
 	-o $(SLICE_RESULTS)/1_2_yosys.sdc
 

@@ -115,6 +115,12 @@ read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tree evened out with the banks on it
+# The hook holds the router's own command for this. Without it the ungated
+# branches reach the slow corner's flops up to 30 ps after the gated ones.
+source $::env(CLOCK_BALANCE_TCL)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
