@@ -22,12 +22,17 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extracted parasitics, written and read back per corner
+# Coupling capacitance counts twice at the slow corner and not at all at the
+# fast one, as if every neighbour switched against a late edge and with an
+# early one. Scan inputs that fly over a slice to the spine met hold as
+# extracted but missed it by 5.7 ps in flat timing with their neighbours
+# switching the same way (coupling_01).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_routed.spef
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow -coupling_reduction_factor 2 $spef
+read_spef -corner fast -coupling_reduction_factor 0 $spef
 
 # The SDC keeps the settings of a mode read before it where the next mode
 # names the same objects again, and every mode sets both test pins, so the
@@ -134,8 +139,8 @@ check_placement -verbose
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_final.spef
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow -coupling_reduction_factor 2 $spef
+read_spef -corner fast -coupling_reduction_factor 0 $spef
 if { [report_modes after] < 0 } {
   utl::error FLW 262 "timing misses after the ECO"
 }
