@@ -144,6 +144,8 @@ def main():
     parser.add_argument("ir_dir", type=Path, help="the run's ir/ folder")
     parser.add_argument("--limit", type=float, required=True, help="drop limit in percent of the supply")
     parser.add_argument("--supply", type=float, default=0.7, help="supply in volts (0.7 at ASAP7 TT)")
+    parser.add_argument("--scale", type=float, default=1.0,
+                        help="load factor on the run's power; static drop scales with it exactly")
     parser.add_argument("--bins", type=int, default=150, help="bins across the width")
     parser.add_argument("--width", type=int, default=600, help="map width in pixels")
     parser.add_argument("--out", type=Path, required=True)
@@ -153,9 +155,12 @@ def main():
     for rail, ground in (("VDD", False), ("VSS", True)):
         path = args.ir_dir / f"{rail}.voltage.csv"
         xs, ys, drop = read_rail(path, args.supply, ground)
-        print(f"{rail}: {len(drop)} points, worst {drop.max():.3f}% "
+        if len(drop) == 0:
+            raise SystemExit(f"{path}: no points")
+        drop = drop * args.scale
+        print(f"{rail} at {args.scale:g}x: {len(drop)} points, worst {drop.max():.3f}% "
               f"({drop.max() * args.supply * 10:.2f} mV), limit {args.limit:g}%")
-        panels.append(rail_panel(rail, xs, ys, drop, args.limit, args.bins, args.width))
+        panels.append(rail_panel(f"{rail} AT {args.scale:g}X", xs, ys, drop, args.limit, args.bins, args.width))
 
     width = max(panel.shape[1] for panel in panels)
     image = np.zeros((sum(panel.shape[0] for panel in panels), width, 3), dtype=np.uint8)
