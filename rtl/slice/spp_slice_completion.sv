@@ -314,13 +314,21 @@ module spp_slice_completion (
 
   // Slot check of key results
   // Lookups are served in request order, so a result for any other slot means
-  // the spine has lost or reordered a request. The check is armed by the first
-  // reset and held off during reset, because simulations that start from
-  // random flop states see random results before reset has acted.
-  bit slot_check_armed = 1'b0;
+  // the spine has lost or reordered a request. The check is armed once reset
+  // has been asserted for four cycles in a row, and is held off during reset.
+  // Simulations that start from random flop states see a random reset and
+  // random results for the first cycles, until the reset synchronizer acts.
+  int unsigned reset_run;
+  bit          slot_check_armed;
+
+  initial begin
+    reset_run = 0;
+    slot_check_armed = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_run <= reset ? reset_run + 1 : 0;
+    if (reset && reset_run >= 3) begin
       slot_check_armed <= 1'b1;
     end
   end
