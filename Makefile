@@ -180,13 +180,21 @@ vt-share-final:
 
 # Every level from the sources to GDS, the ECO included, then the sign-off
 # command on each level, slice first, and the project's own checks.
-.PHONY: signoff
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency \
+	vt-share-final coupling over-block-nets ir-maps
+
+.PHONY: signoff own-checks
 # The own checks run with -k, so that one miss does not hide the others;
 # make still fails if any of them does.
 signoff:
 	$(MAKE) synth
 	$(MAKE) slice-abstract
 	$(MAKE) top-final top-eco
-	signoff run signoff/spp_slice.toml
-	signoff run signoff/foglia_spp.toml
-	$(MAKE) -k slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency vt-share-final
+	signoff run signoff/spp_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/foglia_spp.toml $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
