@@ -116,3 +116,24 @@ reason = "test pins held by the tester for a whole mode"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# Review cases put back into the top, each caught by the bench run that covers it
+[[fault]]
+patch = "tests/faults/r1_ingress_credits.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+patch = "tests/faults/r3_staging_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r4_commit_barrier.patch"
+fails = "bench:run/test=key_order"
+
+[[fault]]
+patch = "tests/faults/s1_quiet_requests.patch"
+fails = "bench:run/test=key_order"
+
+[[fault]]
+patch = "tests/faults/slot_check.patch"
+fails = "bench:run/test=key_order"

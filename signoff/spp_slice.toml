@@ -121,3 +121,28 @@ reason = "test pins held by the tester for a whole mode"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# Review cases put back into the slice, each caught by the bench run that covers it
+[[fault]]
+patch = "tests/faults/r1_egress_credits.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+patch = "tests/faults/r2_key_credit.patch"
+fails = "bench:run/test=key_order"
+
+[[fault]]
+patch = "tests/faults/s2_upper_qpn.patch"
+fails = "bench:run/test=qpn_fault"
+
+[[fault]]
+patch = "tests/faults/s3_fault_mark.patch"
+fails = "bench:run/test=qpn_fault"
+
+[[fault]]
+patch = "tests/faults/model_credit_span.patch"
+fails = "bench:run/test=psn_window"
+
+[[fault]]
+patch = "tests/faults/model_whole_qpn.patch"
+fails = "bench:run/test=qpn_fault"

@@ -75,6 +75,13 @@ module foglia_spp_tb;
     bit [63:0]   value;
   } timestamp_read_t;
 
+  typedef struct {
+    bit [9:0]    row;
+    int unsigned index;
+    bit [9:0]    later_row;
+    int unsigned later_index;
+  } order_check_t;
+
   typedef enum int {EGRESS_ALWAYS, EGRESS_RANDOM, EGRESS_STALL} egress_mode_e;
 
   real            period_ns;
@@ -108,6 +115,8 @@ module foglia_spp_tb;
 
   int unsigned    pair_taken[1024];
   int unsigned    sent_count[1024];
+  int unsigned    taken_serial[1024][$];
+  order_check_t   order_checks[$];
   timestamp_read_t timestamp_reads[$];
 
   realtime        tick_times[$];
@@ -289,6 +298,7 @@ module foglia_spp_tb;
       expectation = pair_queues[pair].pop_front();
       outstanding--;
       pair_taken[pair]++;
+      taken_serial[pair].push_back(taken_count);
       if (!record_matches(expectation, record))
         fail($sformatf("pair %0d record %h, expected %h (beat accepted in cycle %0d)",
                        pair, record, expectation.prediction.record, expectation.accept_cycle));
@@ -596,6 +606,7 @@ module foglia_spp_tb;
       clear_expectations();
     end
     wait_cycles(40);
+    check_orders();
   endtask
 
   task automatic finish_bench();
@@ -660,16 +671,26 @@ module foglia_spp_tb;
                      pair_taken[earlier_row] - earlier_base, earlier_row, count));
   endtask
 
-  // Record number later_index of later_row (counted from 0 since reset) must
-  // leave before record number earlier_index of earlier_row.
-  task automatic watch_before(bit [9:0] later_row, int unsigned later_index, bit [9:0] earlier_row,
-                              int unsigned earlier_index);
-    while (pair_taken[later_row] <= later_index)
-      @(negedge clk);
-    if (pair_taken[earlier_row] > earlier_index)
-      fail($sformatf("record %0d of pair %0d left after record %0d of pair %0d", later_index, later_row, earlier_index,
-                     earlier_row));
-  endtask
+  // The next record of row must leave before the next record of later_row,
+  // counting the beats sent so far. Checked by check_orders once both left.
+  function automatic void expect_before(bit [9:0] row, bit [9:0] later_row);
+    order_checks.push_back('{row: row, index: sent_count[row], later_row: later_row,
+                             later_index: sent_count[later_row]});
+  endfunction
+
+  function automatic void check_orders();
+    foreach (order_checks[i]) begin
+      order_check_t check;
+      check = order_checks[i];
+      if (taken_serial[check.row].size() <= check.index || taken_serial[check.later_row].size() <= check.later_index)
+        fail($sformatf("record %0d of pair %0d or record %0d of pair %0d never left", check.index, check.row,
+                       check.later_index, check.later_row));
+      else if (taken_serial[check.row][check.index] > taken_serial[check.later_row][check.later_index])
+        fail($sformatf("record %0d of pair %0d left after record %0d of pair %0d", check.index, check.row,
+                       check.later_index, check.later_row));
+    end
+    order_checks.delete();
+  endfunction
 
   task automatic count_stalls(output int stalls);
     stalls = 0;
@@ -744,9 +765,7 @@ module foglia_spp_tb;
         foreach (rows[i])
           send_recv(rows[(i + group / 3) % 3], 10'($urandom_range(20, 23)), (i == 0 && group % 3 == 0) ? 16 : 0);
         third_row = rows[(2 + group / 3) % 3];
-        fork
-          watch_before(10'(76 + k), sent_count[76 + k], third_row, sent_count[third_row] + 1);
-        join_none
+        expect_before(10'(76 + k), third_row);
         if (group % 4 == 3)
           send(doorbell_beat(qpn_of(third_row), 24'h0, 8'($urandom_range(1, 3))));
         else
@@ -770,6 +789,119 @@ module foglia_spp_tb;
     end
   endtask
 
+  // On an idle slice, an event of first_row, a second one second_gap cycles
+  // later and an event of other_row other_gap cycles after that. Tells
+  // whether the second event of first_row left ahead of the other pair's.
+  task automatic second_leaves_first(bit [9:0] first_row, bit [9:0] other_row, int second_gap, int other_gap,
+                                     output bit result);
+    int unsigned second_count;
+    int unsigned other_count;
+
+    send_recv(first_row, 10'd20);
+    send_recv(first_row, 10'd21, second_gap);
+    second_count = sent_count[first_row];
+    send_recv(other_row, 10'd22, other_gap);
+    other_count = sent_count[other_row];
+    while (pair_taken[first_row] < second_count && pair_taken[other_row] < other_count)
+      @(negedge clk);
+    result = pair_taken[first_row] >= second_count;
+    drain();
+  endtask
+
+  // A parked event is released ahead of the input as soon as its pair holds
+  // no lock, so once the second event leaves ahead of the other pair's, it
+  // must do so for every later arrival. The order may flip only once as the
+  // gap grows, and the first event's lock decides where.
+  task automatic check_single_flip(string what, bit order[], int slice);
+    int flips;
+
+    flips = 0;
+    for (int gap = 1; gap < order.size(); gap++)
+      if (order[gap] != order[gap - 1])
+        flips++;
+    if (order[0] || !order[order.size() - 1] || flips != 1)
+      fail($sformatf("slice %0d, %s: second event ahead of the other pair for gaps %p, one flip expected", slice,
+                     what, order));
+  endtask
+
+  // Release of a parked event against an event of another pair
+  task automatic release_order_cases();
+    bit [9:0] first_row;
+    bit [9:0] other_row;
+    bit [9:0] stale_row;
+    bit [9:0] fresh_row;
+    bit       by_second[11];
+    bit       behind_stale[8];
+    bit       behind_fresh[8];
+
+    configure_rows(88, 16);
+    wait_sent();
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      first_row = 10'(88 + k);
+      other_row = 10'(92 + k);
+      stale_row = 10'(96 + k);
+      fresh_row = 10'(100 + k);
+
+      // second event later by one cycle each round, the other pair right behind it
+      foreach (by_second[gap])
+        second_leaves_first(first_row, other_row, gap, 0, by_second[gap]);
+      check_single_flip("other pair right behind", by_second, k);
+
+      // Every hold-queue entry once held stale_row. A pair with no lock and
+      // no parked event is accepted the same whatever the entries held.
+      for (int i = 0; i < 14; i++)
+        send_recv(stale_row, 10'd23);
+      wait_sent();
+      drain();
+      foreach (behind_stale[gap]) begin
+        second_leaves_first(first_row, stale_row, 0, gap, behind_stale[gap]);
+        second_leaves_first(first_row, fresh_row, 0, gap, behind_fresh[gap]);
+      end
+      check_single_flip("other pair later", behind_fresh, k);
+      if (behind_stale != behind_fresh)
+        fail($sformatf("slice %0d: order against a row that filled the hold queue %p, against a fresh row %p", k,
+                       behind_stale, behind_fresh));
+    end
+  endtask
+
+  // The hold queue is kept full of one pair, which frees one entry every six
+  // cycles as its oldest parked event leaves. In each round an event of a
+  // second pair follows a parked event of the first through the input, so it
+  // is accepted at once, four cycles before the next release. The second
+  // pair's next event waits behind the full queue and parks in the entry that
+  // release frees, in the last cycle of its pair's lock. It is ready for
+  // release in the next read slot and must leave ahead of a third pair's event
+  // right behind it. The rounds walk that event through every entry.
+  task automatic full_queue_release_cases();
+    bit [9:0] full_row;
+    bit [9:0] first_row;
+    bit [9:0] other_row;
+
+    configure_rows(104, 12);
+    wait_sent();
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      full_row = 10'(104 + k);
+      first_row = 10'(108 + k);
+      other_row = 10'(112 + k);
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int i = 0; i < 20 + shift; i++)
+          send_recv(full_row, 10'd20);
+        for (int round = 0; round < 6; round++) begin
+          send_recv(full_row, 10'd20);
+          send_recv(first_row, 10'd21);
+          expect_before(first_row, other_row);
+          send_recv(first_row, 10'd21);
+          send_recv(other_row, 10'd22);
+          send_recv(full_row, 10'd20);
+        end
+        wait_sent();
+        drain();
+      end
+    end
+  endtask
+
   // same-pair collisions through the hold queue
   task automatic test_collisions();
     bit [9:0] rows[7];
@@ -783,6 +915,8 @@ module foglia_spp_tb;
     configure_rows(48, 40);
     wait_sent();
     hold_queue_cases();
+    release_order_cases();
+    full_queue_release_cases();
 
     // one pair, back to back, past the hold queue
     for (int i = 0; i < 20; i++)
@@ -1172,6 +1306,42 @@ module foglia_spp_tb;
       send_recv(10'(i + 8), 10'd16);
     wait_cycles(150);
     egress_mode = EGRESS_ALWAYS;
+    drain();
+    bank_overload_cases();
+  endtask
+
+  // Every slice's hold queue filled with one pair, then lookups of the other
+  // pairs on top. Each slice then asks bank 0 for up to one lookup every two
+  // cycles, twice its share, so its key-request credits run out and its
+  // acceptance waits for the crossbar. The write to key 16 right behind finds
+  // lookups of it still queued at the crossbar after every slice has issued
+  // its last request, and those must read the old entry.
+  task automatic bank_overload_cases();
+    bit [127:0]  entry;
+    int unsigned first_cycle;
+    int unsigned first_count;
+
+    for (int i = 0; i < 36; i++)
+      for (int s = 0; s < 4; s++)
+        send_recv(10'(s), 10'd8);
+    for (int i = 0; i < 40; i++)
+      for (int s = 0; s < 4; s++)
+        send_recv(10'(s + 4 * (1 + i % 3)), (i % 2 == 0) ? 10'd12 : 10'd16);
+    entry = key_entries[16];
+    entry[63:0] = ~entry[63:0];
+    write_key(10'd16, entry);
+    for (int s = 0; s < 16; s++)
+      send_recv(10'(s), 10'd16);
+    first_cycle = cycle;
+    first_count = accepted_count;
+    while ((offering || stimulus_q.size() > 0) && cycle - first_cycle < 2000)
+      @(negedge clk);
+    $display("bank 0 overload: %0d beats accepted in %0d cycles", accepted_count - first_count, cycle - first_cycle);
+    if (offering || stimulus_q.size() > 0) begin
+      fail("input stopped under the bank 0 overload");
+      finish_bench();
+    end
+    drain();
   endtask
 
   // QPNs that differ above bit 9, and key faults
@@ -1577,6 +1747,8 @@ module foglia_spp_tb;
   endtask
 
   // test selection
+  bit test_started = 1'b0;
+
   initial begin
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -1594,23 +1766,103 @@ module foglia_spp_tb;
     end
 
     start_up();
+    if (!(test_name inside {"workload", "collisions", "psn_window", "backlog", "key_order", "qpn_fault", "core_reset", "timer", "registers", "random"}))
+      fail($sformatf("no test named %s", test_name));
+    test_started = 1'b1;
+  end
 
-    case (test_name)
-      "workload":   test_workload();
-      "collisions": test_collisions();
-      "psn_window": test_psn_window();
-      "backlog":    test_backlog();
-      "key_order":  test_key_order();
-      "qpn_fault":  test_qpn_fault();
-      "core_reset": test_core_reset();
-      "timer":      test_timer();
-      "registers":  test_registers();
-      "random":     test_random();
-      default:      fail($sformatf("no test named %s", test_name));
-    endcase
+  // One process a test
+  // Each test runs in an initial block of its own, so that the simulator
+  // builds it as a routine of its own. One routine for all of them grew too
+  // large for the compiler to finish in the gate-level runs' time.
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      drain();
+      finish_bench();
+    end
+  end
 
-    drain();
-    finish_bench();
+  initial begin
+    wait (test_started);
+    if (test_name == "collisions") begin
+      test_collisions();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "psn_window") begin
+      test_psn_window();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backlog") begin
+      test_backlog();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "key_order") begin
+      test_key_order();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "qpn_fault") begin
+      test_qpn_fault();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "timer") begin
+      test_timer();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      drain();
+      finish_bench();
+    end
   end
 
 endmodule
