@@ -114,8 +114,11 @@ covers the case, or says that it is still open.
      - The commit waits until every lookup of earlier events has returned.
        Each slice reports this on ``key_quiet``, and the top also waits for
        its spine FIFOs and bank pipeline to be empty.
-     - Run ``key_order`` (all four slices accept together after an egress
-       stall, each with two bank-0 lookups, and a key write behind them).
+     - Run ``key_order``, in its bank-overload case: every slice's requests
+       for bank 0 fill the spine FIFOs, and a write to key 16 follows while
+       they are still queued. The earlier egress-stall case of the same run
+       does not bring the failure back, because after the stall the slices
+       accept only as fast as the merge frees their slots (faults_01).
    * - S2
      - QPNs 0x000010 and 0x000410 map to the same slice and row with no lock
        or check between them. The second reads the old context and its

@@ -832,7 +832,9 @@ tested where they stand, through the top. Each run is selected by name
        ``FIGURE slice_events_per_kcycle`` at least 500
    * - ``collisions``
      - events of one pair back to back past the hold queue, pairs closer
-       than seven cycles, requester state carried from event to event
+       than seven cycles, requester state carried from event to event, the
+       release order of a parked event against other pairs at every gap and
+       in every hold-queue entry
    * - ``psn_window``
      - the PSN window across the wrap, ACK coalescing thresholds of 0, 1 and
        255, the ACK window and credits, states other than ``READY``
@@ -841,8 +843,9 @@ tested where they stand, through the top. Each run is selected by name
        (no loss, full rate after release)
    * - ``key_order``
      - every lookup on one bank, key writes among lookups, an invalidation
-       right behind users of the key with parked events, and a key write
-       behind a crossbar backlog after an egress stall
+       right behind users of the key with parked events, a key write behind
+       a crossbar backlog after an egress stall, and every slice out of
+       key-request credits under a bank 0 overload with a key write behind
    * - ``qpn_fault``
      - QPNs that differ above bit 9, and each kind of key fault followed by
        events of the pair

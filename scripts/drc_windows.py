@@ -2,13 +2,13 @@
 """Windows of a die that sign-off's sampled DRC runs have checked, together.
 
 Each run leaves its clipped windows as drc/windowN.gds beside a log that must
-end with DECK FINISHED. A window is named by the 10 um tile under its centre.
+end with DECK FINISHED. The die is cut into whole windows of about 10 um, and
+a window is named by the one under its centre.
 """
 
 import argparse
 import json
 import math
-import statistics
 import sys
 from pathlib import Path
 
@@ -17,28 +17,33 @@ import klayout.db as kdb
 TILE_UM = 10.0
 
 
+# Via layers of the kit's GDS map (V1 to V8). Vias are cut at the window's
+# edges, while whole cells and long rails of the clip reach beyond them.
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+
+
 def window_centre(gds):
-    """Median centre of the layers that stay near the window. The clip keeps
-    the die's outline and whole rails, but cells, vias and most wires stay
-    within a cell's width of the window's edges."""
+    """Centre of the union of the via layers' extents in a clipped window."""
     layout = kdb.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
-    xs, ys = [], []
+    union = None
     for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in VIA_LAYERS:
+            continue
         region = kdb.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 2 * TILE_UM and box.height() < 2 * TILE_UM:
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-    if len(xs) < 3:
-        raise SystemExit(f"{gds}: too few layers stay within the window")
-    return statistics.median(xs), statistics.median(ys)
+        if box.width() > 2 * TILE_UM or box.height() > 2 * TILE_UM:
+            continue
+        union = box if union is None else union + box
+    if union is None:
+        raise SystemExit(f"{gds}: no vias within the window")
+    return union.center().x, union.center().y
 
 
-def run_windows(run_dir):
+def run_windows(run_dir, columns, rows, die):
     drc = run_dir / "drc"
     report = json.loads((run_dir / "report.json").read_text())
     check = report.get("checks", {}).get("drc")
@@ -53,7 +58,7 @@ def run_windows(run_dir):
         if not log.exists() or "DECK FINISHED" not in log.read_text():
             raise SystemExit(f"{log}: the deck did not finish")
         x, y = window_centre(gds)
-        tiles.add((int(x // TILE_UM), int(y // TILE_UM)))
+        tiles.add((min(int(x / (die[0] / columns)), columns - 1), min(int(y / (die[1] / rows)), rows - 1)))
     if len(tiles) != len(files):
         raise SystemExit(f"{drc}: {len(files)} windows fell on {len(tiles)} tiles")
     return tiles
@@ -66,10 +71,12 @@ def main():
     parser.add_argument("--share", type=float, default=50.0, help="percent of windows that must be covered")
     args = parser.parse_args()
 
-    total = math.ceil(args.die[0] / TILE_UM) * math.ceil(args.die[1] / TILE_UM)
+    columns = math.ceil(args.die[0] / TILE_UM)
+    rows = math.ceil(args.die[1] / TILE_UM)
+    total = columns * rows
     union = set()
     for run in args.runs:
-        tiles = run_windows(run)
+        tiles = run_windows(run, columns, rows, args.die)
         union |= tiles
         print(f"{run}: {len(tiles)} windows, {len(union)} of {total} together")
     share = 100.0 * len(union) / total
