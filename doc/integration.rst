@@ -109,8 +109,8 @@ carries it along the spine's centre line to a hub at the die centre, from
 which four equal branches run to the slices' clock pins and one more stage
 feeds the top's register tree. Each slice branch is shortened by the slice's
 own insertion delay, so slice flops and top flops see the same latency. The
-figures below are from the routed and extracted top after its hold ECO
-(top_pads_08), and the sign-off figures from top_signoff_02.
+figures below are from the routed and extracted top of top_route_10, whose
+tree the hold ECO keeps, and the sign-off figures from release_01.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +119,23 @@ figures below are from the routed and extracted top after its hold ECO
      - SS
      - FF
    * - Insertion delay to the top flops, min / mean / max
-     - 341.4 / 356.1 / 368.6 ps
-     - 202.6 / 212.4 / 224.6 ps
+     - 359.1 / 367.8 / 384.4 ps
+     - 213.9 / 222.4 / 234.9 ps
    * - Skew among the top flops
-     - 27.2 ps (limit 30)
-     - 21.9 ps
+     - 25.3 ps (limit 30)
+     - 21.0 ps
    * - Slice flops against top flops
-     - -6.2 to -3.8 ps
-     - +2.0 to +4.3 ps
-   * - Sign-off clock latency, skew, skew at the port registers
-     - 354, 27, 9 ps
+     - -5.7 to -2.9 ps
+     - -3.7 to -1.2 ps
+   * - Sign-off skew at the port registers
+     - port skew 15.7 ps (limit 62.5)
      - \-
 
-The slice figures are those of top_clock_06, whose tree the ECO kept. The
-Liberty views carry the insertion delay of both clocks as their minimum and
-maximum clock tree paths, early and late with the OCV derates of the
-constraints, so the chip can balance its own registers against the block's.
+The slice's own tree adds 175.3 ps at SS and 103.2 ps at FF behind its clock
+pin (slice_route_10). The Liberty views carry the insertion delay of both
+clocks as their minimum and maximum clock tree paths, early and late with the
+OCV derates of the constraints, so the chip can balance its own registers
+against the block's.
 
 Resets
 ------
@@ -301,20 +302,94 @@ The drop in the package and in the bumps themselves is not part of it. The
 budget is shared as 0.6% inside a slice and 1.8% from the bumps to the slice
 pins and the top's cells.
 
-========= ======= ================ ================ =========================
-Level     Share   VDD drop         VSS rise         Run
-========= ======= ================ ================ =========================
-slice     0.6%    0.370% (2.59 mV) 0.385% (2.69 mV) slice_signoff_04
-top       1.8%    0.910% (6.37 mV) 1.125% (7.88 mV) top_signoff_02
-sum       2.4%    1.28%            1.51%
-========= ======= ================ ================ =========================
+The maps and the sums below are at 1.25 times the sign-off runs' power
+(``make ir-maps``). Static drop is linear in the load, so each run's drop was
+scaled by 1.25. The top's figure at a slice is the drop at that slice's own
+supply terminal, and the slice's own worst drop is added to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25x
+     - VDD drop at 1.25x
+     - VSS rise at 1.25x
+   * - slice
+     - 0.75%
+     - 0.463% (3.24 mV)
+     - 0.481% (3.37 mV)
+   * - top
+     - 2.25%
+     - 1.138% (7.96 mV)
+     - 1.407% (9.85 mV)
+
+Added at each slice, against the 3% budget (run ir_02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Slice
+     - Top at the slice (1.25x)
+     - Slice's own worst (1.25x)
+     - Together
+     - Budget 3%
+   * - VDD
+     - ``u_slice_0``
+     - 0.907%
+     - 0.463%
+     - 1.370%
+     - pass
+   * - VDD
+     - ``u_slice_1``
+     - 0.852%
+     - 0.463%
+     - 1.314%
+     - pass
+   * - VDD
+     - ``u_slice_2``
+     - 1.138%
+     - 0.463%
+     - 1.601%
+     - pass
+   * - VDD
+     - ``u_slice_3``
+     - 1.025%
+     - 0.463%
+     - 1.487%
+     - pass
+   * - VSS
+     - ``u_slice_0``
+     - 1.229%
+     - 0.481%
+     - 1.710%
+     - pass
+   * - VSS
+     - ``u_slice_1``
+     - 1.407%
+     - 0.481%
+     - 1.888%
+     - pass
+   * - VSS
+     - ``u_slice_2``
+     - 1.107%
+     - 0.481%
+     - 1.589%
+     - pass
+   * - VSS
+     - ``u_slice_3``
+     - 1.212%
+     - 0.481%
+     - 1.694%
+     - pass
 
 The slice's worst point is a bank clock buffer in the north part of the
-core, and the top's are the slice supply pins farthest from a bump of their
-rail. The block draws 97.6 mW at the workload (top_signoff_02). The
-drop was computed at the typical corner, and current density in the straps,
+core, and the top's are the slice supply terminals farthest from a bump of
+their rail. The block draws 97.8 mW at the workload (release_01). The drop
+was computed at the typical corner, and current density in the straps,
 strips and vias was not checked, because the kit gives no limit for it. Both
-levels' IR maps come with the hand-off.
+levels' IR maps at 1.25 times peak power come with the hand-off
+(``runs/ir_02_slice.png``, ``runs/ir_02_top.png``).
 
 Slice views and the M6 bands
 ----------------------------
@@ -432,3 +507,10 @@ Open items
 * Current density in the grid, the pad strips and their vias is not checked.
 * The Liberty views model func mode only. A chip that times scan shift or
   capture through the block needs views of those modes as well.
+* DRC was run by the sign-off command on sampled windows: with further
+  draws, 54.0% of the slice and 47.4% of the top were checked (drc_01).
+* Timing with coupling is bounded with a Miller factor, not computed with
+  timing windows, and neighbours that switch in opposite directions on two
+  branches of a clock tree are not excluded (coupling_02, release_01).
+* The SRAMs' typical-only views make every path through a bank, and power
+  and IR drop, estimates.

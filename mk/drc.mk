@@ -4,7 +4,7 @@
 
 DRC_WORK := build/drc
 DRC_SLICE_SEEDS ?= 2 3 4
-DRC_TOP_SEEDS ?= 2 3 4
+DRC_TOP_SEEDS ?= 2 3 4 5 6 7
 DRC_CORES ?= 4
 
 .PHONY: drc-seeds-slice drc-seeds-top drc-coverage

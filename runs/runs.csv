@@ -23,3 +23,13 @@ slice_signoff_03,spp_slice,signoff,77.8,0.0,11.3,0,0,6197
 top_pads_08,foglia_spp,6_final_eco,222.8,0.0,12.7,,0,4977
 flat_01,both,flat_timing,132.6,0.0,11.3,,,
 top_signoff_02,foglia_spp,signoff,222.8,0.0,12.7,0,0,4847
+slice_route_10,spp_slice,6_final,80.6,0.0,,0,0,6267
+slice_signoff_04,spp_slice,signoff,82.6,0.0,6.3,0,0,6267
+top_route_10,foglia_spp,6_final,111.5,0.0,,1,0,4858
+top_grt_09,foglia_spp,5_1_grt_repair,,,,67,,
+coupling_01,both,coupling,38.1,,-5.7,,,
+coupling_02,both,coupling,38.1,,3.0,,,
+release_01,spp_slice,signoff_release,82.6,0.0,6.3,0,0,3407
+release_01,foglia_spp,signoff_release,151.1,0.0,10.8,0,0,4858
+ir_02,both,ir_1.25x,,,,,,
+drc_01,both,drc_draws,,,,,0,
