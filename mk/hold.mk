@@ -1,0 +1,60 @@
+# Hold cells of each level by the pin that they delay, by cell, and the worst
+# hold paths of each pin class with them taken out (scripts/hold_breakdown.tcl)
+
+HOLD_WORK := $(PROJECT_ROOT)/build/hold
+HOLD_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+HOLD_TOP_DB ?= $(TOP_WORK)/results/asap7/foglia_spp/eco/6_final.odb
+
+.PHONY: hold-breakdown hold-breakdown-slice hold-breakdown-top
+hold-breakdown: hold-breakdown-slice hold-breakdown-top
+
+hold-breakdown-slice:
+	mkdir -p $(HOLD_WORK)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_breakdown.tcl \
+		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) \
+		HOLD_SDC=$(abspath $(SLICE_SDC)) HOLD_OUT=$(HOLD_WORK)/spp_slice.txt
+	test -s $(HOLD_WORK)/spp_slice.txt
+
+hold-breakdown-top:
+	mkdir -p $(HOLD_WORK)
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_breakdown.tcl \
+		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
+		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_OUT=$(HOLD_WORK)/foglia_spp.txt
+	test -s $(HOLD_WORK)/foglia_spp.txt
+
+# Hold slack at FF on the flow's placement estimate against the sign-off
+# extraction of the same routed layout (scripts/hold_margin.tcl); the
+# repair's margins are set from it.
+HOLD_WINDOW ?= 50
+HOLD_SLICE_SPEF ?= $(PROJECT_ROOT)/build/signoff/spp_slice/parasitics/FF.spef
+HOLD_TOP_SPEF ?= $(PROJECT_ROOT)/build/signoff/foglia_spp/parasitics/FF.spef
+
+.PHONY: hold-margin hold-margin-slice hold-margin-top
+hold-margin: hold-margin-slice hold-margin-top
+
+hold-margin-slice:
+	mkdir -p $(HOLD_WORK)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
+		RUN_LOG_NAME_STEM=hold_margin SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) \
+		HOLD_SDC=$(abspath $(SLICE_SDC)) HOLD_SPEF=$(HOLD_SLICE_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
+		HOLD_OUT=$(HOLD_WORK)/spp_slice_margin.txt
+	test -s $(HOLD_WORK)/spp_slice_margin.txt
+
+hold-margin-top:
+	mkdir -p $(HOLD_WORK)
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
+		RUN_LOG_NAME_STEM=hold_margin SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
+		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
+		HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin.txt
+	test -s $(HOLD_WORK)/foglia_spp_margin.txt
+
+# The top's ECO repairs on its own extraction, read at FF with coupling left
+# out (flow/foglia_spp/eco.tcl): the same comparison for its margin.
+hold-margin-eco:
+	mkdir -p $(HOLD_WORK)
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
+		RUN_LOG_NAME_STEM=hold_margin_eco SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
+		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
+		HOLD_ESTIMATE_SPEF=$(TOP_WORK)/objects/asap7/foglia_spp/eco/eco_final.spef \
+		HOLD_ESTIMATE_COUPLING=0 HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin_eco.txt
+	test -s $(HOLD_WORK)/foglia_spp_margin_eco.txt
