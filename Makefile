@@ -182,7 +182,7 @@ vt-share-final:
 # command on each level, slice first, and the project's own checks.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency \
+OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency hold-cells \
 	vt-share-final coupling over-block-nets ir-maps
 
 .PHONY: signoff own-checks

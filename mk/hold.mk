@@ -11,14 +11,14 @@ hold-breakdown: hold-breakdown-slice hold-breakdown-top
 hold-breakdown-slice:
 	mkdir -p $(HOLD_WORK)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_breakdown.tcl \
-		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) \
+		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) $(HOLD_LIMITS) \
 		HOLD_SDC=$(abspath $(SLICE_SDC)) HOLD_OUT=$(HOLD_WORK)/spp_slice.txt
 	test -s $(HOLD_WORK)/spp_slice.txt
 
 hold-breakdown-top:
 	mkdir -p $(HOLD_WORK)
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_breakdown.tcl \
-		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
+		RUN_LOG_NAME_STEM=hold_breakdown SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) $(HOLD_LIMITS) \
 		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_OUT=$(HOLD_WORK)/foglia_spp.txt
 	test -s $(HOLD_WORK)/foglia_spp.txt
 
@@ -58,3 +58,15 @@ hold-margin-eco:
 		HOLD_ESTIMATE_SPEF=$(TOP_WORK)/objects/asap7/foglia_spp/eco/eco_final.spef \
 		HOLD_ESTIMATE_COUPLING=0 HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin_eco.txt
 	test -s $(HOLD_WORK)/foglia_spp_margin_eco.txt
+
+# Hold cells of each level held to the targets of release 1.1: at most a
+# quarter of release 1.0's count and a third of its area at each level.
+HOLD_SLICE_LIMITS := HOLD_MAX_CELLS=1646 HOLD_MAX_AREA=186
+HOLD_TOP_LIMITS := HOLD_MAX_CELLS=1815 HOLD_MAX_AREA=188
+
+.PHONY: hold-cells
+hold-cells:
+	$(MAKE) hold-breakdown-slice HOLD_LIMITS="$(HOLD_SLICE_LIMITS)"
+	$(MAKE) hold-breakdown-top HOLD_LIMITS="$(HOLD_TOP_LIMITS)"
+	grep -h "^HOLD CELLS" $(SLICE_WORK)/logs/asap7/spp_slice/base/hold_breakdown.log \
+		$(TOP_WORK)/logs/asap7/foglia_spp/base/hold_breakdown.log

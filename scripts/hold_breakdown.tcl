@@ -16,6 +16,8 @@
 #   mixed  pins of more than one class
 # Run in the router's session at one corner (HOLD_CORNER, fast by default),
 # on HOLD_DB with the SDC in HOLD_SDC. Writes HOLD_OUT (a short report).
+# With HOLD_MAX_CELLS and HOLD_MAX_AREA (um2) set, it fails once the report
+# is written if the hold cells exceed either.
 
 set corner [expr { [info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast" }]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -299,3 +301,13 @@ foreach class {SI D logic bank block port} {
   }
 }
 close $out
+
+if { [info exists ::env(HOLD_MAX_CELLS)] && $::env(HOLD_MAX_CELLS) ne "" } {
+  set verdict [format "%d hold cells of at most %d, %.1f um2 of at most %.1f um2" \
+    $count $::env(HOLD_MAX_CELLS) $area $::env(HOLD_MAX_AREA)]
+  if { $count > $::env(HOLD_MAX_CELLS) || $area > $::env(HOLD_MAX_AREA) } {
+    puts "HOLD CELLS FAIL: $verdict"
+    exit 1
+  }
+  puts "HOLD CELLS PASS: $verdict"
+}
