@@ -51,9 +51,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every functional input is launched by a register of the top, clocked at
+# the mean arrival like the slice's own. The earliest that its data can
+# arrive is that register's clock-to-output: 26.8 ps for the fastest scan
+# flop of the kit at FF (SDFHx1, QN falling, least slew and load), 25 ps
+# with the 5% early derate. The scan inputs come from the top's ports and
+# keep 0.
+set registered_min 25
+
 # West edge: ingress
 set_input_delay {*}$outside -max 963 [get_ports {in_data* in_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {in_data* in_valid}]
+set_input_delay {*}$outside -min $registered_min [get_ports {in_data* in_valid}]
 set_output_delay {*}$outside -max 963 [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
@@ -61,13 +69,13 @@ set_output_delay {*}$outside -min 0 [get_ports in_credit]
 set_output_delay {*}$outside -max 963 [get_ports {out_data* out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid}]
 set_input_delay {*}$outside -max 963 [get_ports out_credit]
-set_input_delay {*}$outside -min 0 [get_ports out_credit]
+set_input_delay {*}$outside -min $registered_min [get_ports out_credit]
 
 # South edge: key lookup, status, timestamp and reset
 set_output_delay {*}$outside -max 963 [get_ports {key_req_valid key_req_index* key_req_slot* key_quiet init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {key_req_valid key_req_index* key_req_slot* key_quiet init_done}]
 set_input_delay {*}$outside -max 963 [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
+set_input_delay {*}$outside -min $registered_min [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
 
 # South edge: scan chains, given 40% of the period outside in every mode
 set scan_outside [expr {0.4 * $clk_period}]

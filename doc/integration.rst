@@ -408,8 +408,13 @@ open.
 The slice's ports are described in *Slice partition ports*. Every port
 other than the clock and the test pins is registered on both sides of the
 boundary. The slice's constraints give the outside 963 ps of every such port,
-minimum zero, which leaves the slice 250 ps of the 1,250 ps period after the
-37 ps of setup uncertainty. The scan ports get 40% of the period outside.
+which leaves the slice 250 ps of the 1,250 ps period after the 37 ps of setup
+uncertainty. The minimum outside delay of each such input is 25 ps, the
+clock-to-output of the kit's fastest scan flop at FF with the early derate:
+a design that drives the slice's inputs from anything faster than a register
+clocked at the mean arrival must keep that much before the pin, and the
+slice's Liberty views hold it to it. The scan ports get 40% of the period
+outside, with a minimum of zero.
 
 Hand-off views
 --------------

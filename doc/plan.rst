@@ -442,9 +442,21 @@ Scan is inserted after the floorplan and the chains are stitched by location
 after the first global placement. Each slice has eight chains, the top's core
 logic four and the timer logic one, 37 in all, so that no chain crosses a
 clock domain. The chain numbering at the pins is in *Foglia-SPP interface*,
-section "Ports". As stitched in the current layouts, each slice chain has 675
-or 676 flops (slice_route_09), chains 32 to 35 have 2,003 or 2,004 and chain
-36 has 69 (the top of top_clock_06).
+section "Ports".
+
+Once the clock tree is built, and before hold repair, the chains are ordered
+again along the tree: the flops of a level's chains (the top's core chains
+together, its timer chain alone) are put in the order of a depth-first walk
+of the tree, so that the flops of one leaf net follow each other and sibling
+leaves follow each other, and the walk is cut into chains of equal length
+that keep their ports. A shift hop then crosses between leaves only where one
+leaf's flops end. In the slice 5,184 of its 5,394 hops lie on one leaf, 169
+cross between leaves of one branch and 41 between branches; in the top 7,670
+of 8,077, 317 and 90 (hold_01). Each slice chain has 675 or 676 flops, chains
+32 to 35 have 2,003 or 2,004 and chain 36 has 69. A hop that crosses gets
+what hold repair gives it, a hold cell where its arrival difference calls
+for one; no lock-up latch is used. Before release 1.1 the chains kept the
+order of placement, and most hops crossed the tree (hold_01).
 
 Floorplan
 ---------
@@ -726,11 +738,20 @@ hold of 50 ps on its inputs. The hold requirement is longer than a nearby
 flop's clock-to-output, so hold repair adds delay on the address and data pins
 of every bank.
 
-Hold is repaired to a margin of 15 ps in the slice and 10 ps in the top. Flat
-timing at the top reads hold inside a slice 4 to 6 ps worse than the slice
-alone, and the 15 ps margin leaves about 8 ps at FF once the slice is routed
-and extracted (slice_route_08). Most hold buffers sit on the scan shift paths,
-which the layout flow times at the functional period.
+Hold repair builds its delays from the kit's hold cells (HB1xp67 to
+HB4xp67), which every other step leaves alone, as it does the kit's other
+weak cells. Its margin comes from a measurement: on the routed layouts of
+release 1.0, the hold slack at FF on the flow's placement estimate was set
+against that on the sign-off extraction, end by end, for the ends under 50 ps
+(``make hold-margin``). The estimate read better by a median of 0.4 ps in the
+slice and 0.7 ps in the top, by 3.6 and 7.0 ps at 90% of the ends, and by
+11.2 and 21.3 ps at 99%. The slice, whose last repair works on estimates
+(after the tree and on the global routes), takes the 99% figure, 12 ps. The
+top takes the 90% figure, 7 ps, because its ECO repairs the routed top again
+on its own extraction; that extraction, read at FF without coupling, was at
+most 3.7 ps better than sign-off's at 99% of the ends (``make
+hold-margin-eco``), so the ECO's margin is 4 ps (hold_01). The shift paths
+are timed at the functional period in the layout flow, as before.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -757,7 +778,12 @@ Every slice port other than the clock and the test inputs is registered on
 both sides, so each boundary path runs from a register in one level to a
 register in the other within one cycle. The slice keeps about 250 ps of each
 path and the top the rest. The slice's constraints give the outside 963 ps of
-every port, minimum zero, which leaves the slice 1,250 - 963 - 37 = 250 ps.
+every port, which leaves the slice 1,250 - 963 - 37 = 250 ps. The minimum
+outside delay of each functional input is 25 ps, the clock-to-output of the
+fastest scan flop of the kit at FF (26.8 ps) with the 5% early derate, since
+a register of the top launches it from the mean clock arrival; the scan
+inputs, which come from the top's ports, keep zero, as do the top's own
+inputs.
 The top's 963 ps covers its register's clock-to-output and the flights over
 the neighbouring slice. The scan ports get 40% of the period outside, in
 every mode. Flat timing checks the boundary paths as a whole.

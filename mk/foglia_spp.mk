@@ -128,7 +128,10 @@ top-bumps: top-floorplan
 # merge. Unchanged cells stay where they were routed.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/foglia_spp/$(TOP_ECO_VARIANT)
-TOP_ECO_MARGIN ?= 15
+# The ECO's extraction, read at FF without coupling, put hold at most 3.7 ps
+# above the sign-off extraction at 99% of the ends under 50 ps on release
+# 1.0's top (make hold-margin-eco), so its margin is 4 ps.
+TOP_ECO_MARGIN ?= 4
 # Options of the router's own hold repair come from tools/tools.mk.
 TOP_ECO_HOLD_OPTIONS ?=
 

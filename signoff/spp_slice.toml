@@ -8,7 +8,10 @@ def = "build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.def"
 gds = "build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.gds"
 
 # Port budgets: each port path is registered on both sides, and the slice keeps
-# 250 ps of the 1,213 ps left after setup uncertainty.
+# 250 ps of the 1,213 ps left after setup uncertainty. The earliest data at a
+# functional input is the clock-to-output of the top's launching register,
+# which no scan flop of the kit brings under 25 ps at FF with the early
+# derate (SDFHx1, 26.8 ps); the scan inputs come from the top's ports.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -16,11 +19,11 @@ load_ff = 4
 
 [[timing.port]]
 name = "in_data*"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "in_credit"
@@ -36,16 +39,16 @@ output_ns = [0.0, 0.963]
 
 [[timing.port]]
 name = "out_credit"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "key_req_*"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 output_ns = [0.0, 0.963]
 
 [[timing.port]]
 name = "key_rsp_*"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "key_quiet"
@@ -57,11 +60,11 @@ output_ns = [0.0, 0.963]
 
 [[timing.port]]
 name = "ts_stamp*"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.963]
+input_ns = [0.025, 0.963]
 
 [[timing.port]]
 name = "scan_*"

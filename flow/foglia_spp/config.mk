@@ -78,6 +78,11 @@ export CTS_MAX_SKEW = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+# The key banks want 50 ps of hold on every input at every corner; clocked
+# level with the crossbar (one level), 211 hold buffers stood before their
+# inputs in release 1.0. Two levels clock them a stage ahead, as the slice
+# does with its context banks.
+export KEY_BANK_CLOCK_LEVELS = 2
 export CLOCK_TRUNK_SPACING = 40
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEPS = 16
@@ -88,10 +93,20 @@ export CLOCK_BALANCE_TARGET = -8
 # Mean slice flop latency at SS from the slice flow's clock report, used
 # only while the slice views carry no clock latency of their own
 export SLICE_INSERTION_DELAY ?= 169
-export HOLD_SLACK_MARGIN = 10
-# Scan shift paths alone need about one hold buffer for every two flops, more
-# than the repair's default cap of a fifth of the instances.
-export HOLD_BUFFER_PERCENT = 40
+# Hold cells: barred with the kit's other weak cells (the xp sizes) in every
+# step, and freed for hold repair alone, so that no port or setup buffer is
+# a delay cell.
+export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+# Hold is repaired on the placement estimate after the tree, and again by the
+# ECO on the routed top's extraction. On the routed top of release 1.0 the
+# estimate read hold at FF up to 7.0 ps better than the sign-off extraction
+# at 90% of the ends under 50 ps (21.3 ps at 99%; make hold-margin-top); the
+# ECO takes the rest.
+export HOLD_SLACK_MARGIN = 7
+# Cap on the hold cells of one repair, the repair's default of a fifth of
+# the instances. With the chains ordered along the tree it is far from
+# reached; release 1.0 needed 40 before that.
+export HOLD_BUFFER_PERCENT = 20
 
 # Routing and GDS
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl

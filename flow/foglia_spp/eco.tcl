@@ -73,6 +73,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW_DIR)/pre_grt.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
 foreach mode $modes {
   read_mode $mode
   repair_timing -hold -hold_margin $margin \

@@ -39,9 +39,9 @@ proc tree_leaves { net } {
 }
 
 # Key banks
-# Each bank gets a buffer of its own, fed from the input net of the leaf
-# driver nearest to its clock pin, so that it is clocked level with the
-# crossbar's flops. The buffer is a trunk cell, because a leaf-sized one on
+# Each bank gets a buffer of its own, fed KEY_BANK_CLOCK_LEVELS levels above
+# the leaf nearest to its clock pin (1: the leaf driver's input net), so that
+# it is clocked level with the crossbar's flops or ahead of them. The buffer is a trunk cell, because a leaf-sized one on
 # the bank's 20 fF clock pin came out 30 ps late.
 set bank_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set root_net [$block findNet clknet_clock_top_root]
@@ -68,6 +68,13 @@ foreach name $::key_bank_clock_pins {
   }
   set leaf_buffer [$best_driver getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
+  for { set level 1 } { $level < $::env(KEY_BANK_CLOCK_LEVELS) } { incr level } {
+    set driver [driver_of $feed]
+    if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $bank_master "clock_key_bank_$bank_index"]
   set bank_net [odb::dbNet_create $block "clknet_key_bank_$bank_index"]
   $bank_net setSigType CLOCK
@@ -197,6 +204,16 @@ puts [format "slice flops against top flops: %+.1f ps from the aim of %+.1f ps a
   $offset $target $step]
 detailed_placement
 
+# Scan chains in the order of the built tree, ahead of hold repair: the core
+# chains share their flops out among them, the timer chain keeps its own.
+set core_chains {}
+for { set chain 0 } { $chain < $::env(CORE_SCAN_CHAINS) } { incr chain } {
+  lappend core_chains [expr { $::env(FIRST_SCAN_CHAIN) + $chain }]
+}
+set timer_chain [expr { $::env(FIRST_SCAN_CHAIN) + $::env(CORE_SCAN_CHAINS) }]
+set ::scan_order_groups [list $core_chains [list $timer_chain]]
+source $::env(TOP_FLOW_DIR)/../spp_slice/scan_order.tcl
+
 # Port budgets against the built tree
 # The flow dropped SDC_FILE after the floorplan, so the constraints are read
 # again from TOP_SDC_FILE. With clock_tree_built set, the port delays take a
@@ -206,7 +223,11 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Setup first, then hold with the hold cells freed for it alone
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

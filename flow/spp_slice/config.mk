@@ -63,14 +63,30 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Context banks clocked from BANK_CLOCK_LEVELS levels above the nearest leaf.
+# Three levels took the hold cells before the bank inputs from 277 to 141,
+# but those before the flops behind the banks' outputs from 610 to 806.
+export BANK_CLOCK_LEVELS ?= 2
 # No clock buffer below x4: a BUFx2 on a long branch to the west edge left the
 # ingress registers 37 ps behind the rest of the tree after extraction.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Hold is repaired to 15 ps on estimates. After extraction that leaves about
-# 8 ps at the fast corner, which covers the 4 to 6 ps that flat timing at the
-# top reads worse than the slice alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold cells: barred with the kit's other weak cells (the xp sizes) in every
+# step, and freed for hold repair alone, so that no port or setup buffer is
+# a delay cell.
+export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+# Hold is repaired on estimates (the placement estimate after the tree, the
+# global routes after them). On the routed slice of release 1.0, the
+# placement estimate read hold at FF up to 11.2 ps better than the sign-off
+# extraction at 99% of the ends under 50 ps (median 0.4 ps; make
+# hold-margin-slice), so the margin is that figure, rounded up.
+export HOLD_SLACK_MARGIN = 12
+
+# Routing
+# The repair on the global routes runs in the hook, the stock one skipped, so
+# that hold repair there takes the hold cells too.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_grt.tcl
 
 # Views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -50,11 +50,12 @@ proc driver_of { net } {
   return NULL
 }
 
-# Each bank gets a buffer of its own at its clock pin, fed one level above the
-# nearest leaf driver. The banks need 50 ps of hold at every corner, so they
-# are clocked a stage ahead of the flops around them, and the tree gives back
-# that hold rather than a string of delay buffers on every bank input.
-set levels_up 2
+# Each bank gets a buffer of its own at its clock pin, fed BANK_CLOCK_LEVELS
+# levels above the nearest leaf (2: one level above the leaf driver). The
+# banks need 50 ps of hold at every corner, so they are clocked ahead of the
+# flops around them, and the tree gives back that hold rather than a string
+# of delay cells on every bank input.
+set levels_up $::env(BANK_CLOCK_LEVELS)
 
 set bank_index 0
 foreach entry $::bank_clock_pins {
@@ -106,6 +107,14 @@ foreach entry $::bank_clock_pins {
 global_connect
 detailed_placement
 
+# Scan chains in the order of the built tree, ahead of hold repair
+set scan_chains {}
+for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+  lappend scan_chains $chain
+}
+set ::scan_order_groups [list $scan_chains]
+source $::env(SLICE_FLOW_DIR)/scan_order.tcl
+
 # Port budgets against the built tree
 # The flow dropped SDC_FILE after the floorplan, so the constraints are read
 # again from SLICE_SDC_FILE. With clock_tree_built set, the port delays take
@@ -121,7 +130,11 @@ estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_TCL)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, then hold with the hold cells freed for it alone
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
