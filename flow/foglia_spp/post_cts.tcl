@@ -214,6 +214,13 @@ set timer_chain [expr { $::env(FIRST_SCAN_CHAIN) + $::env(CORE_SCAN_CHAINS) }]
 set ::scan_order_groups [list $core_chains [list $timer_chain]]
 source $::env(TOP_FLOW_DIR)/../spp_slice/scan_order.tcl
 
+# A scan input now hangs on another flop's output net, which may run far
+# beyond it; the slew and load limits of the nets are repaired again here,
+# since the top skips the repair on the global routes. (The slice repairs
+# them on its global routes.)
+estimate_parasitics -placement
+repair_design_helper
+
 # Port budgets against the built tree
 # The flow dropped SDC_FILE after the floorplan, so the constraints are read
 # again from TOP_SDC_FILE. With clock_tree_built set, the port delays take a

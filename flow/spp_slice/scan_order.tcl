@@ -422,11 +422,21 @@ foreach group $::scan_order_groups {
     lassign $entry chain flops chain_entry exit
     set order [dict get $assigned $chain]
     # A chain must not end on the first stage of a synchronizer, whose
-    # output would then reach scan_out before it settles.
-    set last [expr { [llength $order] - 1 }]
-    if { [string match *stage_first* [[lindex $order $last] getName]] } {
-      set order [lreplace $order [expr { $last - 1 }] $last \
-        [lindex $order $last] [lindex $order [expr { $last - 1 }]]]
+    # output would then reach scan_out before it settles. The flops of one
+    # leaf may hold several first stages in a row, so the last flop that is
+    # none goes to the end.
+    if { [string match *stage_first* [[lindex $order end] getName]] } {
+      for { set index [expr { [llength $order] - 2 }] } { $index >= 0 } { incr index -1 } {
+        if { ![string match *stage_first* [[lindex $order $index] getName]] } {
+          break
+        }
+      }
+      if { $index < 0 } {
+        utl::error FLW 169 "chain $chain holds only first stages of synchronizers"
+      }
+      set flop [lindex $order $index]
+      set order [lreplace $order $index $index]
+      lappend order $flop
     }
     set net $chain_entry
     set previous ""
