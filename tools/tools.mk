@@ -57,6 +57,8 @@ netsim_cmd = $(SIM) --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS
 
 # The top's hold ECO pads only the endpoints under its margin
 TOP_ECO_HOLD_OPTIONS = -hold_missed_only -skip_size_down
+# So does the slice's hold ECO after detailed routing
+SLICE_ROUTE_HOLD = ROUTE_HOLD_OPTIONS="-hold_missed_only -skip_size_down"
 
 # The slice's tree is evened out after the banks are hung on it, ahead of
 # timing repair; the limit is in ps and leaves room for routing under 30 ps.
