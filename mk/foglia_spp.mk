@@ -128,10 +128,11 @@ top-bumps: top-floorplan
 # merge. Unchanged cells stay where they were routed.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/foglia_spp/$(TOP_ECO_VARIANT)
-# The ECO's extraction, read at FF without coupling, put hold at most 3.7 ps
-# above the sign-off extraction at 99% of the ends under 50 ps on release
-# 1.0's top (make hold-margin-eco), so its margin is 4 ps.
-TOP_ECO_MARGIN ?= 4
+# The ECO reads its own extraction at FF without coupling, as the coupling
+# check reads the sign-off extraction. Read that way, the two put hold at
+# most 12.3 ps apart at 99% of the ends under 50 ps on the routed top
+# (median 1.4 ps; make hold-margin-eco), so the ECO's margin is 13 ps.
+TOP_ECO_MARGIN ?= 13
 # Options of the router's own hold repair come from tools/tools.mk.
 TOP_ECO_HOLD_OPTIONS ?=
 

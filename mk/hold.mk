@@ -26,6 +26,9 @@ hold-breakdown-top:
 # extraction of the same routed layout (scripts/hold_margin.tcl); the
 # repair's margins are set from it.
 HOLD_WINDOW ?= 50
+# The sign-off extraction is read as the coupling check reads it at FF, with
+# coupling left out (make coupling): hold repair must meet that bound.
+HOLD_COUPLING ?= 0
 HOLD_SLICE_SPEF ?= $(PROJECT_ROOT)/build/signoff/spp_slice/parasitics/FF.spef
 HOLD_TOP_SPEF ?= $(PROJECT_ROOT)/build/signoff/foglia_spp/parasitics/FF.spef
 
@@ -37,7 +40,7 @@ hold-margin-slice:
 	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
 		RUN_LOG_NAME_STEM=hold_margin SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) \
 		HOLD_SDC=$(abspath $(SLICE_SDC)) HOLD_SPEF=$(HOLD_SLICE_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
-		HOLD_OUT=$(HOLD_WORK)/spp_slice_margin.txt
+		HOLD_SPEF_COUPLING=$(HOLD_COUPLING) HOLD_OUT=$(HOLD_WORK)/spp_slice_margin.txt
 	test -s $(HOLD_WORK)/spp_slice_margin.txt
 
 hold-margin-top:
@@ -45,7 +48,7 @@ hold-margin-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
 		RUN_LOG_NAME_STEM=hold_margin SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
 		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
-		HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin.txt
+		HOLD_SPEF_COUPLING=$(HOLD_COUPLING) HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin.txt
 	test -s $(HOLD_WORK)/foglia_spp_margin.txt
 
 # The top's ECO repairs on its own extraction, read at FF with coupling left
@@ -56,7 +59,8 @@ hold-margin-eco:
 		RUN_LOG_NAME_STEM=hold_margin_eco SDC_MODE=flow HOLD_DB=$(HOLD_TOP_DB) \
 		HOLD_SDC=$(abspath $(TOP_SDC)) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
 		HOLD_ESTIMATE_SPEF=$(TOP_WORK)/objects/asap7/foglia_spp/eco/eco_final.spef \
-		HOLD_ESTIMATE_COUPLING=0 HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin_eco.txt
+		HOLD_ESTIMATE_COUPLING=0 HOLD_SPEF_COUPLING=$(HOLD_COUPLING) \
+		HOLD_OUT=$(HOLD_WORK)/foglia_spp_margin_eco.txt
 	test -s $(HOLD_WORK)/foglia_spp_margin_eco.txt
 
 # Hold cells of each level held to the targets of release 1.1: at most a
@@ -70,3 +74,17 @@ hold-cells:
 	$(MAKE) hold-breakdown-top HOLD_LIMITS="$(HOLD_TOP_LIMITS)"
 	grep -h "^HOLD CELLS" $(SLICE_WORK)/logs/asap7/spp_slice/base/hold_breakdown.log \
 		$(TOP_WORK)/logs/asap7/foglia_spp/base/hold_breakdown.log
+
+# The slice's hold ECO after detailed routing repairs on the flow's own
+# extraction read at FF without coupling (flow/spp_slice/post_route.tcl): the
+# same comparison, from the final report's extraction of the same layout.
+HOLD_SLICE_FLOW_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+
+hold-margin-slice-route:
+	mkdir -p $(HOLD_WORK)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/hold_margin.tcl \
+		RUN_LOG_NAME_STEM=hold_margin_route SDC_MODE=flow HOLD_DB=$(HOLD_SLICE_DB) \
+		HOLD_SDC=$(abspath $(SLICE_SDC)) HOLD_SPEF=$(HOLD_SLICE_SPEF) HOLD_WINDOW=$(HOLD_WINDOW) \
+		HOLD_ESTIMATE_SPEF=$(HOLD_SLICE_FLOW_SPEF) HOLD_ESTIMATE_COUPLING=0 \
+		HOLD_SPEF_COUPLING=$(HOLD_COUPLING) HOLD_OUT=$(HOLD_WORK)/spp_slice_margin_route.txt
+	test -s $(HOLD_WORK)/spp_slice_margin_route.txt

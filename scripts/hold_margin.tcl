@@ -8,7 +8,9 @@
 #              extraction, read with coupling counted HOLD_ESTIMATE_COUPLING
 #              times (as the ECO reads it)
 # HOLD_SDC     constraints (the flow mode, with scan_en free)
-# HOLD_SPEF    extraction at the same corner
+# HOLD_SPEF    extraction at the same corner, read with coupling counted
+#              HOLD_SPEF_COUPLING times (1 if unset; 0 is the coupling bound
+#              at FF that the project's coupling check applies)
 # HOLD_CORNER  fast by default
 # HOLD_WINDOW  only ends whose extracted hold slack is under this (ps) count
 # HOLD_OUT     report
@@ -43,7 +45,11 @@ if { [info exists ::env(HOLD_ESTIMATE_SPEF)] && $::env(HOLD_ESTIMATE_SPEF) ne ""
 # The estimate may read up to a few tens of ps either way: take its ends
 # further out than the window so that none that the window needs is missing.
 set estimated [end_slacks [expr { $window + 200.0 }]]
-read_spef $::env(HOLD_SPEF)
+set coupling 1
+if { [info exists ::env(HOLD_SPEF_COUPLING)] && $::env(HOLD_SPEF_COUPLING) ne "" } {
+  set coupling $::env(HOLD_SPEF_COUPLING)
+}
+read_spef -coupling_reduction_factor $coupling $::env(HOLD_SPEF)
 set extracted [end_slacks $window]
 if { [dict size $extracted] == 0 } {
   error "no hold ends under $window ps on the extraction"
@@ -73,7 +79,7 @@ set out [open $::env(HOLD_OUT) w]
 set text [list \
   "layout: $::env(HOLD_DB)" \
   "estimate: $estimate" \
-  "extraction: $::env(HOLD_SPEF)" \
+  "extraction: $::env(HOLD_SPEF), coupling x$coupling" \
   "corner: $corner, ends with extracted hold slack under $window ps: $count" \
   [format "estimate minus extraction (ps): min %.1f, median %.1f, mean %.1f, 90%% %.1f, 99%% %.1f, max %.1f" \
     [lindex $differences 0] [share $differences 0.5] $mean [share $differences 0.9] \

@@ -87,6 +87,13 @@ export HOLD_SLACK_MARGIN = 12
 # that hold repair there takes the hold cells too.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_grt.tcl
+# Hold ECO once routed, on the flow's extraction with coupling left out at
+# FF, as the coupling check reads the sign-off extraction. On release 1.0's
+# slice, that extraction read hold at most 6.3 ps better than the sign-off
+# one at 99% of the ends under 50 ps, both without coupling (make
+# hold-margin-slice-route), so the ECO's margin is 7 ps.
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_route.tcl
+export ROUTE_HOLD_MARGIN = 7
 
 # Views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
