@@ -78,12 +78,13 @@ export CTS_MAX_SKEW = 30
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
-# The key banks want 50 ps of hold on every input at every corner. Release
-# 1.0 clocked them level with the crossbar (one level). Two levels clock them
-# a stage ahead, as the slice does with its context banks: the hold cells
-# before their inputs went from 46 to 23 (548 to 427 in the top), with the
-# routed skew of the top's flops at SS 30.0 ps either way (hold_01).
-export KEY_BANK_CLOCK_LEVELS = 2
+# The key banks want 50 ps of hold on every input at every corner, and are
+# clocked level with the crossbar's flops (one level above their leaf). Two
+# levels clocked them a stage ahead and halved their hold cells, but the
+# banks' clock buffers then loaded a net high in the register tree: on this
+# placement the top's flops reached 46.3 ps of skew at SS once routed, 36.9
+# with the tree evened out after, against 29.5 with one level (hold_01).
+export KEY_BANK_CLOCK_LEVELS = 1
 export CLOCK_TRUNK_SPACING = 40
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEPS = 16
