@@ -450,9 +450,9 @@ together, its timer chain alone) are put in the order of a depth-first walk
 of the tree, so that the flops of one leaf net follow each other and sibling
 leaves follow each other, and the walk is cut into chains of equal length
 that keep their ports. A shift hop then crosses between leaves only where one
-leaf's flops end. In the slice 5,184 of its 5,394 hops lie on one leaf, 169
-cross between leaves of one branch and 41 between branches; in the top 7,670
-of 8,077, 317 and 90 (hold_01). Each slice chain has 675 or 676 flops, chains
+leaf's flops end. In the slice 5,187 of its 5,394 hops lie on one leaf, 166
+cross between leaves of one branch and 41 between branches; in the top 7,716
+of 8,077, 279 and 82 (hold_01). Each slice chain has 675 or 676 flops, chains
 32 to 35 have 2,003 or 2,004 and chain 36 has 69. A hop that crosses gets
 what hold repair gives it, a hold cell where its arrival difference calls
 for one; no lock-up latch is used. Before release 1.1 the chains kept the
@@ -740,18 +740,21 @@ of every bank.
 
 Hold repair builds its delays from the kit's hold cells (HB1xp67 to
 HB4xp67), which every other step leaves alone, as it does the kit's other
-weak cells. Its margin comes from a measurement: on the routed layouts of
-release 1.0, the hold slack at FF on the flow's placement estimate was set
-against that on the sign-off extraction, end by end, for the ends under 50 ps
-(``make hold-margin``). The estimate read better by a median of 0.4 ps in the
-slice and 0.7 ps in the top, by 3.6 and 7.0 ps at 90% of the ends, and by
-11.2 and 21.3 ps at 99%. The slice, whose last repair works on estimates
-(after the tree and on the global routes), takes the 99% figure, 12 ps. The
-top takes the 90% figure, 7 ps, because its ECO repairs the routed top again
-on its own extraction; that extraction, read at FF without coupling, was at
-most 3.7 ps better than sign-off's at 99% of the ends (``make
-hold-margin-eco``), so the ECO's margin is 4 ps (hold_01). The shift paths
-are timed at the functional period in the layout flow, as before.
+weak cells. Its margins come from measurements on the routed layouts, hold
+slack at FF set against the sign-off extraction end by end for the ends under
+50 ps (``make hold-margin``, ``hold-margin-eco``, ``hold-margin-slice-route``).
+Before routing, hold is repaired on the placement estimate, which read hold
+better than the plain sign-off extraction by a median of 0.4 ps in the slice
+and 0.7 ps in the top, 3.6 and 7.0 ps at 90% of the ends and 11.2 and 21.3 ps
+at 99%: the slice takes 12 ps and the top 7 ps there. Once routed, each level
+has a hold ECO on its own extraction, read as the coupling check reads the
+sign-off one, with coupling left out at FF and counted twice at SS; it pads
+only the ends under its margin. The slice's extraction and the sign-off one,
+both read so, differed by 6.3 ps at 99% of the ends, and the top's by 12.3
+ps, so the ECOs' margins are 7 ps (slice) and 13 ps (top). A blanket margin
+that covered the coupling bound before routing (19 ps in the slice) put a
+hold cell on nearly every shift hop (hold_01). The shift paths are timed at
+the functional period in the layout flow, as before.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -33,3 +33,12 @@ release_01,spp_slice,signoff_release,82.6,0.0,6.3,0,0,3407
 release_01,foglia_spp,signoff_release,151.1,0.0,10.8,0,0,4858
 ir_02,both,ir_1.25x,,,,,,
 drc_01,both,drc_draws,,,,,0,
+hold_01,spp_slice,try_A_cts,80.6,,12.0,,,
+hold_01,spp_slice,try_B_cts,98.8,,12.0,,,
+hold_01,spp_slice,try_C_cts,78.9,,11.9,,,
+hold_01,spp_slice,try_19ps_cts,76.0,,16.7,,,
+hold_01,spp_slice,try_D_signoff,93.2,0.0,10.8,0,0,2911
+hold_01,foglia_spp,try_A_eco,191.7,,4.3,,,
+hold_01,foglia_spp,try_D_signoff,171.7,0.0,3.7,0,0,4325
+hold_01,foglia_spp,try_F_eco,177.9,,13.2,,,
+hold_01,foglia_spp,try_G_eco,183.1,,13.1,,,
