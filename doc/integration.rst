@@ -192,7 +192,9 @@ functional period, and the two domains can be captured separately. In
 is open while ``scan_en`` is high. ``scan_en`` and ``test_mode`` must be held
 low in functional operation. In the current layouts each slice chain has 675
 or 676 flops, chains 32 to 35 have 2,003 or 2,004 and chain 36 has 69. The
-lengths change with the netlist, so the hand-off netlist gives the final ones.
+order of the flops in each chain is set after the clock tree is built, along
+the tree, so the chains' order, like their lengths, comes from the hand-off
+netlist and not from the RTL or the placed netlist.
 
 Power grid
 ----------

@@ -166,3 +166,195 @@ Open items
   record's 2%.
 * Cell counts are well under the estimates (111,224 placed against about 120,000, the slice 20,601 against about 26,000), with the hold
   queue at its deepest allowed size. Nothing was padded.
+
+Release 1.1
+===========
+
+Release 1.1 is Release 1.0 with its hold buffers recovered at their causes.
+The RTL, the testbench, the reference model, the outline and die and every
+target of Release 1.0 stay as they were; the hand-off is the same set of
+views, rebuilt by ``make signoff`` and ``make views``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - Scan chains ordered along the built clock tree, cut into chains of
+       equal length that keep their ports
+     - Stitched by location before the tree existed, most shift hops ran
+       between leaf nets and took strings of hold buffers
+     - ``flow/spp_slice/scan_order.tcl``, both post-CTS hooks
+   * - Hold cells (HB1xp67 to HB4xp67) freed around each hold repair, barred
+       elsewhere
+     - Every delay was built from BUFx2 and BUFx4
+     - both post-CTS hooks, ``flow/spp_slice/post_grt.tcl``,
+       ``flow/foglia_spp/eco.tcl``
+   * - Hold margins before routing 12 ps (slice) and 7 ps (top), in place of
+       15 and 10 ps
+     - Set from the placement estimate against the sign-off extraction at FF
+       on Release 1.0's layouts (``make hold-margin``)
+     - ``flow/*/config.mk``
+   * - A hold ECO on the routed slice (7 ps), and the top's ECO at 13 ps in
+       place of 15 ps, both on their own extraction read without coupling at
+       FF
+     - Hold must also meet the coupling bound; a blanket margin before
+       routing that covered it put a hold cell on nearly every shift hop.
+       The ECO margins come from the same comparison, made with coupling left
+       out (``make hold-margin-eco``, ``hold-margin-slice-route``)
+     - ``flow/spp_slice/post_route.tcl``, ``flow/foglia_spp/eco.tcl``,
+       ``mk/foglia_spp.mk``
+   * - The slice's repair on the global routes in a hook of its own
+     - The stock step repairs setup and hold in one call, with the hold
+       cells barred
+     - ``flow/spp_slice/post_grt.tcl``
+   * - Slew and load repaired in the top once its chains are ordered
+     - Scan inputs hung on new output nets left three pins over the slew
+       limit
+     - ``flow/foglia_spp/post_cts.tcl``
+   * - Minimum outside delay of 25 ps at the slice's registered inputs
+     - A register of the top launches each of them; zero asked the slice
+       for hold that the boundary already has
+     - ``constraints/spp_slice.sdc``, ``signoff/spp_slice.toml``
+   * - Key banks still clocked level with the crossbar (tried two levels
+       above their leaf)
+     - Two levels halved their hold cells but raised the top's routed skew to
+       46.3 ps
+     - ``flow/foglia_spp/config.mk`` (``KEY_BANK_CLOCK_LEVELS``)
+   * - ``make hold-breakdown``, ``hold-margin``, ``hold-cells``
+     - The breakdown, the margin measurement, and the own check of the hold
+       cells against this release's targets
+     - ``scripts/hold_breakdown.tcl``, ``scripts/hold_margin.tcl``,
+       ``mk/hold.mk``
+
+Runs that sign it off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - release_02
+     - From a clean clone of the release commit, beside the locked limits,
+       with an empty build folder and an empty ``HOME``, ``make signoff
+       SIGNOFF_FLAGS=--release`` rebuilt both levels and gave SIGNOFF PASS on
+       ``spp_slice`` and ``foglia_spp`` with the release bars, every own
+       check passed, and ``make views`` built and checked the hand-off views.
+   * - hold_01
+     - The breakdown of both releases' hold cells, the margin measurement,
+       the candidates and the check of the hold cells.
+   * - drc_02
+     - Further draws of the sampled DRC on Release 1.1's GDS: the slice's
+       reach 54.0%, the top's stay at the release run's own 20.0%.
+
+Figures
+-------
+
+Figures of release_02, with the flat, coupling, skew and hold-cell rows
+from its own checks and the breakdown of hold_01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Flat
+   * - Setup slack at SS (func)
+     - +93.2 ps (+82.6)
+     - +212.9 ps (+151.1)
+     - +140.6 ps (+103.2)
+   * - Hold slack at FF
+     - +10.8 ps (+6.3)
+     - +11.5 ps (+10.8)
+     - +10.9 ps, +16.7 ps across the boundary (+10.2, +11.5)
+   * - With coupling, setup at SS / hold at FF
+     - +19.5 / +7.1 ps (+38.1 / +3.0)
+     - +180.5 / +4.5 ps (+74.8 / +6.8)
+     - +100.0 / +4.5 ps (+70.5 / +6.8)
+   * - Scan shift setup at SS
+     - +5.71 ns
+     - +4.82 ns
+     - \-
+   * - Clock skew at the flops, own report at SS
+     - 26.7 ps (26.6)
+     - 29.5 ps (25.3)
+     - \-
+   * - IR drop at 1.25x peak, worst rail
+     - 0.288% of 0.75% (0.481%)
+     - 1.398% of 2.25% (1.407%)
+     - 1.667% of 3% added at ``u_slice_1`` (1.888%)
+   * - Hold cells, area
+     - 1,183, 77.1 um2 (6,586, 558.6 um2)
+     - 876, 65.6 um2 (7,260, 564.0 um2)
+     - \-
+   * - Cells as placed (synthesis)
+     - 14,949 (12,706)
+     - 22,092 (17,001)
+     - 81,888 in all (67,825)
+   * - Slice utilization after routing
+     - 48.9% (53.1%)
+     - \-
+     - \-
+   * - Power at the workload
+     - 17.85 mW (17.97)
+     - 97.06 mW with the slices (97.81)
+     - \-
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 100% / 99.6%
+     - \-
+   * - Mutants caught, all / control
+     - 96.7% / 95%
+     - 100% / 90%
+     - \-
+   * - Faults of the review cases caught
+     - 6 of 6
+     - 5 of 5
+     - \-
+
+Release 1.0's figures (release_01) are in brackets. The power groups of both
+releases are in the README.
+
+Open items
+----------
+
+* DRC is checked by the sign-off command on sampled windows. On Release
+  1.1's GDS, the release run's draw and seeds 2 to 4 checked 68 of the
+  slice's 126 windows (54.0%); on the top, only the release run's own draw
+  was completed, 174 of 868 windows (20.0%) (drc_02). The top is far under
+  half of its die: each draw of the top takes about 40 minutes of the whole
+  machine, a second one was stopped unfinished so that the release run
+  could have the machine, and the draws of Release 1.0's GDS (47.4%) do not
+  count for the new one. Every completed draw was clean.
+* The top's clock skew at SS is 29.5 ps, 0.5 ps inside its bound of 30 ps,
+  against 25.3 ps in Release 1.0. The register tree is the tree builder's on
+  a new placement; evening it out after the banks hang on it did not move it
+  (hold_01).
+* With the coupling bound, the slice's worst setup fell from +38.1 to +19.5
+  ps, on the same endpoint as in Release 1.0 (``u_completion.out_data[91]``,
+  whose last inverter, an INVx1, drives 12.3 fF of wire, counted twice). The
+  coupling bound is a Miller factor of 2 for setup and 0 for hold, which is
+  not a true bound, and no timing windows are used.
+* Hold repair resized 163 of the slice's port buffers and 61 cells of the
+  top into hold cells, where a port path needed the delay; they count as
+  hold cells in the figures.
+* The top's recorded power in ``runs/signoff.csv`` (96.996 mW) is that of the
+  whole recorded run on the previous top layout (hold_01, D), because a power
+  run of the top alone counts no slice power. The release run measured
+  97.06 mW, within the record's 2%.
+* The SRAMs have only a typical timing view, served at every corner with a
+  10% derate, so every slack on a path through a bank is an estimate; so
+  are power and IR drop, which rest on the specification's SRAM power.
+* Current density in the grid is not checked, because the kit gives no limit.
+* The Liberty views model func mode only.
+* The four mutants that survived in Release 1.0 are unchanged, since the
+  RTL and the bench are (mutants_02).
+* Not run for this release: ``make model``, further mutant seeds, noise and
+  glitch analysis, and a whole sign-off run of the top with ``--record`` on
+  the final layout (its figures were renewed by ``--only`` runs).

@@ -42,3 +42,6 @@ hold_01,foglia_spp,try_A_eco,191.7,,4.3,,,
 hold_01,foglia_spp,try_D_signoff,171.7,0.0,3.7,0,0,4325
 hold_01,foglia_spp,try_F_eco,177.9,,13.2,,,
 hold_01,foglia_spp,try_G_eco,183.1,,13.1,,,
+release_02,spp_slice,signoff_release,93.2,0.0,10.8,0,0,2911
+release_02,foglia_spp,signoff_release,212.9,0.0,11.5,0,0,4363
+drc_02,both,drc_draws,,,,,0,
