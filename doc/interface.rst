@@ -424,7 +424,19 @@ used. The lookup passes when every one of these holds:
 * its protection domain equals the pair's,
 * its rights and the pair's allowed access both have the bit of the opcode
   (bit 0 send, bit 1 RDMA write, bit 2 RDMA read, bit 3 atomic),
-* the event's length is at most the entry's length.
+* the event's length is at most the entry's length,
+* for an atomic (opcode 3), the event's length is exactly 8.
+
+An atomic (``CmpSwap`` or ``FetchAdd``) works on one 64-bit word, and the
+header parser always gives it a length of 8, so any other length means that
+the header was corrupted on the way. Such an atomic fails its lookup even
+when the entry is long enough. For example, an atomic of length 16 against a
+valid entry of length 4,096 with every right gives ``KEY_FAULT``, and so does
+an atomic of length 8 against an entry of length 4. The record is the same
+``KEY_FAULT`` as for any other failed lookup, with no code of its own, and
+the firmware decides how the requester is told. The lookup is still issued,
+and takes as long as any other. This rule holds from Release 1.2. Releases
+1.0 and 1.1 judge an atomic by the other rules alone.
 
 A failed lookup gives ``KEY_FAULT``. The state update of the event stands (the
 expected PSN and MSN have advanced) because the write-back does not wait for

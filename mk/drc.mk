@@ -6,34 +6,37 @@ DRC_WORK := build/drc
 DRC_SLICE_SEEDS ?= 2 3 4
 DRC_TOP_SEEDS ?= 2 3 4 5 6 7
 DRC_CORES ?= 4
+# Release 1.2's configurations, whose own runs are the base draws
+DRC_SLICE ?= spp_slice_eco
+DRC_TOP ?= foglia_spp_eco
 
 .PHONY: drc-seeds-slice drc-seeds-top drc-coverage
 
 drc-seeds-slice:
 	mkdir -p $(DRC_WORK)
 	for seed in $(DRC_SLICE_SEEDS); do \
-		signoff run signoff/spp_slice.toml --only drc --seed $$seed -j $(DRC_CORES) \
-			--out $(DRC_WORK)/spp_slice_seed$$seed > $(DRC_WORK)/spp_slice_seed$$seed.log 2>&1 & \
+		signoff run signoff/$(DRC_SLICE).toml --only drc --seed $$seed -j $(DRC_CORES) \
+			--out $(DRC_WORK)/$(DRC_SLICE)_seed$$seed > $(DRC_WORK)/$(DRC_SLICE)_seed$$seed.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 drc-seeds-top:
 	mkdir -p $(DRC_WORK)
 	for seed in $(DRC_TOP_SEEDS); do \
-		signoff run signoff/foglia_spp.toml --only drc --seed $$seed -j $(DRC_CORES) \
-			--out $(DRC_WORK)/foglia_spp_seed$$seed > $(DRC_WORK)/foglia_spp_seed$$seed.log 2>&1 & \
+		signoff run signoff/$(DRC_TOP).toml --only drc --seed $$seed -j $(DRC_CORES) \
+			--out $(DRC_WORK)/$(DRC_TOP)_seed$$seed > $(DRC_WORK)/$(DRC_TOP)_seed$$seed.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 # Windows covered by the whole sign-off run and the further draws together
 drc-coverage:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/spp_slice \
-		$(foreach seed,$(DRC_SLICE_SEEDS),$(DRC_WORK)/spp_slice_seed$(seed)) --die 139.536 88.02
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/foglia_spp \
-		$(foreach seed,$(DRC_TOP_SEEDS),$(DRC_WORK)/foglia_spp_seed$(seed)) --die 302.928 270.54
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$(DRC_SLICE) \
+		$(foreach seed,$(DRC_SLICE_SEEDS),$(DRC_WORK)/$(DRC_SLICE)_seed$(seed)) --die 139.536 88.02
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$(DRC_TOP) \
+		$(foreach seed,$(DRC_TOP_SEEDS),$(DRC_WORK)/$(DRC_TOP)_seed$(seed)) --die 302.928 270.54
 
 # One draw alone covers under half of the slice, which the count must refuse
 .PHONY: drc-coverage-bad
 drc-coverage-bad:
-	! $(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/spp_slice --die 139.536 88.02
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$(DRC_SLICE) --die 139.536 88.02
 	@echo "drc-coverage: a single draw is refused"

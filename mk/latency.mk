@@ -2,8 +2,10 @@
 # Needs tools/tools.mk for netsim_cmd, whose thread count is pinned.
 
 LATENCY_DIR := build/latency
-LATENCY_FILES := $(KIT_MODELS) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-	$(sort $(wildcard rtl/top/*.sv)) scripts/latency/latency_tb.sv
+LATENCY_SOURCE ?= .
+LATENCY_FILES := $(KIT_MODELS) $(sort $(wildcard $(LATENCY_SOURCE)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(LATENCY_SOURCE)/rtl/slice/*.sv)) $(sort $(wildcard $(LATENCY_SOURCE)/rtl/top/*.sv)) \
+	scripts/latency/latency_tb.sv
 
 .PHONY: latency latency-bad
 latency:

@@ -9,7 +9,8 @@ NETCHECK_PNR_THREADS := 2
 NETCHECK_TIMEOUT := 300
 
 # The latest database of each level, routed where it exists
-netcheck_database = $(firstword $(wildcard $(NETCHECK_PNR)/$(1)/results/asap7/$(1)/eco/6_final.odb \
+NETCHECK_VARIANT ?= eco
+netcheck_database = $(firstword $(wildcard $(NETCHECK_PNR)/$(1)/results/asap7/$(1)/$(NETCHECK_VARIANT)/6_final.odb \
 	$(foreach stage,6_final 5_2_route 4_cts 3_place,$(NETCHECK_PNR)/$(1)/results/asap7/$(1)/base/$(stage).odb)))
 
 # Cell models
