@@ -209,3 +209,79 @@ named. Each is part of the specification now.
      - The pipeline model found a lost update between two QPNs of one row
        (*Protocol models*), the same fault as S2.
      - ``make model``, and run ``qpn_fault``.
+
+Review of the Release 1.2 change
+--------------------------------
+
+The atomic-length rule of Release 1.2 (*Foglia-SPP interface*, section
+"Key check") was reviewed the same way before the ECO was made, with the
+specification and the ECO plan (*Release 1.2 change: length of an atomic*)
+only. The review worked slot selection, slot reuse, the source of the stored
+length, the fault mark, the record fields, the events that do no lookup and
+the timing of the new term through the plan without finding a fault there.
+It reported the five below, and the plan was changed before the ECO ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The key fault cannot be found by random simulation. With uniform
+       vectors the key check passes with a chance of about 2^-31, so
+       ``!key_pass`` is 1 in all 512 vectors, like any net that is nearly
+       always 1 (the 24-bit domain mismatch). The buffer after the fault
+       gate has the same function too, so "exactly one net" is never met,
+       and a looser rule could put the new gate on the domain mismatch.
+     - high
+     - The slots' check bits and domains are drawn equal to the returned
+       entry's but for a few flipped bits, so that the check passes in 21
+       of 512 vectors, and of the matching nets only the one ahead of the
+       buffer is taken.
+     - ``make eco-nets`` (one net for each function) and ``make
+       eco-nets-bad`` (a netlist without the fault gate is refused);
+       equivalence of the routed ECO netlist with the patched RTL.
+   * - E2
+     - The planned ``AOI211`` gives the right function only with inverted
+       opcode bits. Wired to true bits it computes ``opcode == 0 &&
+       length != 8``, so a 1,024-byte send is refused and an atomic of
+       length 16 passes.
+     - medium
+     - The finder asks for the true opcode bits alone, and the cells are
+       chosen for them: ``OR4`` on the length bits and the inverted bit 3,
+       then an ``OA211`` with both opcode bits.
+     - Equivalence of the routed ECO netlist with the patched RTL
+       (``make eco-equiv`` and the sign-off command's equiv and rtl
+       checks); run ``atomic_length``.
+   * - E3
+     - The specification and the bench did not state the rule. An atomic of
+       length 16 against a valid 4,096-byte entry would be expected as
+       ``ACCEPTED`` by the specification and the reference model, and the
+       ECO gives ``KEY_FAULT``.
+     - high
+     - The rule is in *Foglia-SPP interface* ("Key check"), and the patch
+       in ``eco/`` changes the reference model and adds the bench run
+       ``atomic_length``.
+     - Run ``atomic_length`` on the ECO configuration, which fails on
+       Release 1.1's RTL (runs/eco_01).
+   * - E4
+     - Nothing checked the edited netlist. A wrong net from the finder would
+       only show if the bench happened to reach it.
+     - medium
+     - Each level has an ECO configuration with the same limits and a
+       ``[frozen]`` table, and the equivalence tool proves the routed ECO
+       netlist equal to the patched RTL.
+     - ``make eco-equiv``; the sign-off runs of the ECO configurations.
+   * - E5
+     - A user cannot tell a refused atomic from a bad key, and the
+       specification did not say that an atomic of length 8 still fails
+       against an entry shorter than 8.
+     - low
+     - The specification says that the record is the same ``KEY_FAULT``
+       with no code of its own, that the firmware decides how the
+       requester is told, and gives both examples.
+     - *Foglia-SPP interface*, "Key check".

@@ -1,41 +1,29 @@
-# Hold cells of a layout by the pin that they delay, by cell, and the worst
-# hold paths of each pin class with the hold cells taken out again.
-#
-# A hold cell is an instance whose name the hold repair gave it (hold<N>),
-# or any other instance of one of the kit's hold cells (HB*): the flow bars
-# those everywhere but in hold repair, which also resizes port buffers into
-# them. Each is
-# traced forward through further hold cells to the first other pins it
-# reaches, and classed by them:
-#   SI     scan input of a flop (a shift hop)
-#   D      data input of a flop
-#   bank   a pin of an SRAM bank
-#   block  an input of a hardened slice (top only)
-#   port   an output port
-#   logic  any other cell input
-#   mixed  pins of more than one class
-# Run in the router's session at one corner (HOLD_CORNER, fast by default),
-# on HOLD_DB with the SDC in HOLD_SDC. Writes HOLD_OUT (a short report).
-# With HOLD_MAX_CELLS and HOLD_MAX_AREA (um2) set, it fails once the report
-# is written if the hold cells exceed either.
+# Hold cell breakdown of a layout
 
+# Runs in the router's session on HOLD_DB at HOLD_CORNER
 set corner [expr { [info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast" }]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
+# Short report to HOLD_OUT, echoed to the log
 set out [open $::env(HOLD_OUT) w]
 proc say { text } {
   puts $text
   puts $::out $text
 }
 
+# Hold cells are the repair's own (hold<N>) and any HB* instance. The flow
+# keeps HB cells out of everything but hold repair, which also resizes port
+# buffers into them.
 proc is_hold_cell { inst } {
   return [expr { [regexp {^hold[0-9]+$} [$inst getName]] \
     || [string match HB* [[$inst getMaster] getName]] }]
 }
 
+# Load pin class
+# A block that is not an SRAM bank is a hardened slice, found only at the top.
 proc pin_class { iterm } {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -55,7 +43,7 @@ proc pin_class { iterm } {
   return logic
 }
 
-# Pin classes that a net reaches through hold cells
+# Load classes through hold cells
 proc reached { net } {
   set classes {}
   foreach bterm [$net getBTerms] {
@@ -81,6 +69,7 @@ proc reached { net } {
   return [lsort -unique $classes]
 }
 
+# Hold cells by cell and by load class
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 set resized 0
@@ -122,8 +111,9 @@ foreach inst [$block getInsts] {
   dict incr by_class $class
 }
 
-# Strings: from each hold cell that no other hold cell drives, the most hold
-# cells in a row on the way to a pin
+# Hold cell strings
+# From every hold cell that no other hold cell drives, we count the longest
+# run of hold cells in a row and lump runs of 4 or more together.
 proc string_depth { inst } {
   set deepest 0
   foreach output [$inst getITerms] {
@@ -155,9 +145,9 @@ foreach inst $hold_cells {
   }
 }
 
-# Shift hops: each scan input traced back through buffers, inverters and
-# hold cells to the flop that launches it, and the two flops' leaf nets
-# compared
+# Shift hops
+# Each scan input is traced back through buffers and hold cells to its
+# launching flop, and the two flops' leaf nets are compared.
 set hops [dict create same 0 same_held 0 apart 0 apart_held 0]
 foreach inst [$block getInsts] {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
@@ -199,6 +189,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Core cell area
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -210,6 +201,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 
+# Report
 say "layout: $::env(HOLD_DB)"
 say [format "standard cells (core, no fill or taps): %d, %.1f um2" $cells $cell_area]
 say [format "hold cells: %d, %.1f um2 (%.1f%% of the cell area)" $count $area \
@@ -232,8 +224,8 @@ foreach cell [lsort [dict keys $by_cell]] {
   say [format "  cell %-24s %6d" $cell [dict get $by_cell $cell]]
 }
 
-# Worst hold paths by endpoint class with the hold cells taken out: those
-# that the repair added go; cells that it resized stay as they are.
+# Hold without the added cells
+# Only the repair's hold<N> cells are removed. Resized cells stay as they are.
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
@@ -244,12 +236,13 @@ foreach inst $hold_cells {
     lappend names [$inst getName]
   }
 }
-# remove_buffers with no names would strip every buffer, the tree too
+# remove_buffers with no names strips every buffer, the clock tree included.
 if { [llength $names] > 0 } {
   remove_buffers {*}$names
 }
 estimate_parasitics -placement
 
+# Endpoint class, as for load pins
 proc end_class { pin } {
   if { [get_property $pin is_port] } {
     return port
@@ -274,6 +267,7 @@ proc end_class { pin } {
   return logic
 }
 
+# Failing ends, three worst per class
 set worst [dict create]
 set failing [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
@@ -302,6 +296,8 @@ foreach class {SI D logic bank block port} {
 }
 close $out
 
+# Optional limits, checked once the report is written. HOLD_MAX_CELLS needs
+# HOLD_MAX_AREA (um2) as well.
 if { [info exists ::env(HOLD_MAX_CELLS)] && $::env(HOLD_MAX_CELLS) ne "" } {
   set verdict [format "%d hold cells of at most %d, %.1f um2 of at most %.1f um2" \
     $count $::env(HOLD_MAX_CELLS) $area $::env(HOLD_MAX_AREA)]

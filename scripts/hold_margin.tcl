@@ -1,31 +1,19 @@
-# Hold slack of one layout at one corner, first on the flow's placement
-# estimate and then on a given extraction (the sign-off run's SPEF), end by
-# end. The difference (estimate minus extraction) is what the repair's
-# margin has to cover where it works on the estimate.
-#
-# HOLD_DB      routed layout
-# HOLD_ESTIMATE_SPEF  instead of the placement estimate, the flow's own
-#              extraction, read with coupling counted HOLD_ESTIMATE_COUPLING
-#              times (as the ECO reads it)
-# HOLD_SDC     constraints (the flow mode, with scan_en free)
-# HOLD_SPEF    extraction at the same corner, read with coupling counted
-#              HOLD_SPEF_COUPLING times (1 if unset; 0 is the coupling bound
-#              at FF that the project's coupling check applies)
-# HOLD_CORNER  fast by default
-# HOLD_WINDOW  only ends whose extracted hold slack is under this (ps) count
-# HOLD_OUT     report
+# Hold slack, estimate against extraction
 
 set corner [expr { [info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast" }]
+# Only ends with extracted hold slack under HOLD_WINDOW (ps) are counted
 set window $::env(HOLD_WINDOW)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
+# Routed layout, with flow mode constraints that leave scan_en free
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Worst hold slack per end
 proc end_slacks { limit } {
   set slacks [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
@@ -35,6 +23,9 @@ proc end_slacks { limit } {
   return $slacks
 }
 
+# Estimate
+# HOLD_ESTIMATE_SPEF swaps the placement estimate for the flow's own
+# extraction, read with HOLD_ESTIMATE_COUPLING as the ECO reads it.
 if { [info exists ::env(HOLD_ESTIMATE_SPEF)] && $::env(HOLD_ESTIMATE_SPEF) ne "" } {
   read_spef -coupling_reduction_factor $::env(HOLD_ESTIMATE_COUPLING) $::env(HOLD_ESTIMATE_SPEF)
   set estimate "$::env(HOLD_ESTIMATE_SPEF), coupling x$::env(HOLD_ESTIMATE_COUPLING)"
@@ -42,9 +33,12 @@ if { [info exists ::env(HOLD_ESTIMATE_SPEF)] && $::env(HOLD_ESTIMATE_SPEF) ne ""
   estimate_parasitics -placement
   set estimate "placement estimate"
 }
-# The estimate may read up to a few tens of ps either way: take its ends
-# further out than the window so that none that the window needs is missing.
+# We collect estimated ends 200 ps beyond the window because the estimate
+# can be off by a few tens of ps either way.
 set estimated [end_slacks [expr { $window + 200.0 }]]
+# Extraction at the same corner
+# HOLD_SPEF_COUPLING defaults to 1. Set it to 0 for the coupling bound at FF
+# that the coupling check applies.
 set coupling 1
 if { [info exists ::env(HOLD_SPEF_COUPLING)] && $::env(HOLD_SPEF_COUPLING) ne "" } {
   set coupling $::env(HOLD_SPEF_COUPLING)
@@ -55,6 +49,8 @@ if { [dict size $extracted] == 0 } {
   error "no hold ends under $window ps on the extraction"
 }
 
+# Estimate minus extraction
+# Hold repair works on the estimate, so its margin must cover this difference.
 set differences {}
 set missing 0
 dict for {end slack} $extracted {
@@ -69,12 +65,14 @@ if { $missing > 0 } {
 }
 set differences [lsort -real $differences]
 set count [llength $differences]
+# Value at a fraction of a sorted list
 proc share { sorted fraction } {
   set index [expr { min([llength $sorted] - 1, int(floor($fraction * [llength $sorted]))) }]
   return [lindex $sorted $index]
 }
 set mean [expr { [tcl::mathop::+ {*}$differences] / $count }]
 
+# Report
 set out [open $::env(HOLD_OUT) w]
 set text [list \
   "layout: $::env(HOLD_DB)" \

@@ -7,12 +7,12 @@ synth = "build/synth/spp_slice_eco/synth.v"
 def = "build/pnr/spp_slice/results/asap7/spp_slice/atomic/6_final.def"
 gds = "build/pnr/spp_slice/results/asap7/spp_slice/atomic/6_final.gds"
 
-# The ECO adds its cells in place of fill cells and moves nothing else.
+# The ECO adds its cells in place of fill cells and moves nothing else. The
+# check does not count fill cells, so the ones removed need no exception.
 [frozen]
 start = "build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "each new cell of the ECO takes the place of a run of abutting fill cells (fillers and decaps) of exactly its width, and those fill cells are removed"
+reason = "each new cell of the ECO takes the place of a run of abutting fill cells (fillers and decaps) of exactly its width"
 
 # Port budgets: each port path is registered on both sides, and the slice keeps
 # 250 ps of the 1,213 ps left after setup uncertainty. The earliest data at a

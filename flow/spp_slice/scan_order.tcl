@@ -1,22 +1,8 @@
-# Scan chains ordered along the built clock tree, for the post-CTS hooks of
-# both levels
-#
-# The chains were stitched by location after the first global placement,
-# before the tree existed, so neighbouring flops often hang on different
-# leaves and gated branches, and a shift hop is then timed across an
-# uncommon part of the tree. Here the flops of a group of chains are taken
-# off their chains and put back in the order of a depth-first walk of the
-# tree: all flops of a leaf net follow each other, sibling leaves follow each
-# other, and a hop crosses between branches only where one leaf's flops end.
-# The walk is cut into chains of equal length, which keep their ports, and
-# each chain takes the piece whose flops lie nearest the chain's old flops.
-#
-# Set ::scan_order_groups before sourcing: a list of groups, each a list of
-# chain numbers whose flops may be shared out among them. Chains of
-# different clock domains go in different groups.
+# Scan chains reordered along the clock tree
 
 set block [ord::get_db_block]
 
+# Cell and net helpers
 proc so_master { inst } {
   return [[$inst getMaster] getName]
 }
@@ -25,9 +11,9 @@ proc so_is_scan_flop { inst } {
   return [string match SDF* [so_master $inst]]
 }
 
-# Buffers and inverters: repair puts both on the way from a flop's output
-# to the next scan input (a reset register's output reaches it through
-# inverter pairs of the reset tree).
+# Inverters count as buffers here. Repair puts both between a flop and the
+# next scan input, and a reset register reaches its next scan input through
+# inverter pairs of the reset tree.
 proc so_is_buffer { inst } {
   return [regexp {^(BUF|HB|INV)} [so_master $inst]]
 }
@@ -50,7 +36,7 @@ proc so_driver { net } {
   return NULL
 }
 
-# Input pins and ports that a net reaches through buffers and inverters
+# Loads of a net through buffers
 proc so_sinks { net } {
   set sinks {}
   foreach bterm [$net getBTerms] {
@@ -77,7 +63,7 @@ proc so_sinks { net } {
   return $sinks
 }
 
-# Does a net reach the given port through buffers?
+# Net reaches a port through buffers
 proc so_reaches { net bterm } {
   foreach sink [so_sinks $net] {
     lassign $sink kind object
@@ -88,6 +74,7 @@ proc so_reaches { net bterm } {
   return 0
 }
 
+# QN net of a flop, created if open
 proc so_qn_net { flop } {
   set iterm [$flop findITerm QN]
   set net [$iterm getNet]
@@ -98,9 +85,7 @@ proc so_qn_net { flop } {
   return $net
 }
 
-# A chain as stitched: its flops in order, the net that feeds the first
-# scan input, and the pin or port that takes the last flop's output on to
-# scan_out.
+# Chain as stitched, with its entry net and exit pin
 proc so_trace { chain } {
   set block [ord::get_db_block]
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -150,9 +135,10 @@ proc so_trace { chain } {
     utl::error FLW 164 "chain $chain has no flops"
   }
 
-  # The exit: walking back from scan_out through buffers and inverters that
-  # serve it alone, the last pin before a net that other loads share (the
-  # last flop's output, or a net of a tree that a reset register drives).
+  # Exit pin
+  # We walk back from scan_out through buffers that serve it alone and stop
+  # at the first net with other loads. That net is the last flop's output or
+  # part of a tree that a reset register drives.
   set net [$output getNet]
   set exit [list port $output]
   while { 1 } {
@@ -182,8 +168,7 @@ proc so_trace { chain } {
   return [list $flops $entry $exit]
 }
 
-# Clock tree: a net's parent is the net at the input of its driver, where
-# that driver is a buffer, an inverter or a clock gate.
+# Clock tree parent through buffers, inverters and clock gates
 proc so_parent { net } {
   set driver [so_driver $net]
   if { $driver eq "NULL" } {
@@ -205,6 +190,7 @@ proc so_parent { net } {
   return [$iterm getNet]
 }
 
+# Placement distance
 proc so_location { inst } {
   lassign [$inst getLocation] x y
   return [list $x $y]
@@ -214,7 +200,7 @@ proc so_distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
-# Flops of a leaf, nearest first from a point
+# Flops of one leaf, nearest first
 proc so_walk_leaf { flops from } {
   set order {}
   set left $flops
@@ -238,8 +224,7 @@ proc so_walk_leaf { flops from } {
   return $order
 }
 
-# Depth-first walk: a node's own flops, then its children, the nearest
-# subtree first. Returns the order and the point where it ends.
+# Depth-first walk, nearest subtree first
 proc so_walk { node from } {
   global so_flops so_children so_centre
   set order {}
@@ -270,6 +255,7 @@ proc so_walk { node from } {
   return [list $order $from]
 }
 
+# Subtree centres
 proc so_centre_of { flops } {
   set sx 0.0
   set sy 0.0
@@ -282,7 +268,6 @@ proc so_centre_of { flops } {
   return [list [expr { $sx / $n }] [expr { $sy / $n }]]
 }
 
-# Subtree flops for the centres
 proc so_subtree { node } {
   global so_flops so_children so_centre
   set all {}
@@ -298,7 +283,7 @@ proc so_subtree { node } {
   return $all
 }
 
-# The leaf net of a flop, and the gate or root that its branch hangs from
+# Leaf net and branch of a flop
 proc so_leaf { flop } {
   return [[$flop findITerm CLK] getNet]
 }
@@ -317,11 +302,16 @@ proc so_branch { net } {
   }
 }
 
+# The chains were stitched by location before the clock tree existed, and
+# neighbouring flops often sit on different leaves. We restitch each group in
+# depth-first order of the tree to keep most hops on one leaf.
+# The caller sets ::scan_order_groups to a list of groups of chain numbers.
+# Chains of different clock domains must go in different groups.
 set total_hops 0
 set total_leaf 0
 set total_branch 0
 foreach group $::scan_order_groups {
-  # Chains of the group as they stand
+  # Current chains
   set chains {}
   set pool {}
   foreach chain $group {
@@ -330,7 +320,7 @@ foreach group $::scan_order_groups {
     lappend pool {*}$flops
   }
 
-  # The tree above the group's flops
+  # Clock tree above the flops
   set ::so_flops [dict create]
   set ::so_children [dict create]
   set ::so_centre [dict create]
@@ -358,7 +348,7 @@ foreach group $::scan_order_groups {
     so_subtree $root
   }
 
-  # One walk over every root, the one furthest south-west first
+  # Walk all roots, south-west first
   set roots [lsort -command { apply {{a b} {
     global so_centre
     set ca [dict get $so_centre $a]
@@ -375,7 +365,8 @@ foreach group $::scan_order_groups {
     utl::error FLW 167 "walk of group {$group} gave [llength $order] of [llength $pool] flops"
   }
 
-  # Pieces of equal length, each to the chain whose old flops lie nearest
+  # Equal pieces
+  # Every chain keeps its ports and takes the free piece nearest its old flops.
   set count [llength $group]
   set per_chain [expr { double([llength $order]) / $count }]
   set pieces {}
@@ -404,7 +395,7 @@ foreach group $::scan_order_groups {
     dict set assigned $chain [lindex $pieces $best_index]
   }
 
-  # Old scan inputs off, and buffers that fed only them taken out
+  # Disconnect old scan inputs
   set feeders {}
   foreach flop $pool {
     set si [$flop findITerm SI]
@@ -421,10 +412,9 @@ foreach group $::scan_order_groups {
   foreach entry $chains {
     lassign $entry chain flops chain_entry exit
     set order [dict get $assigned $chain]
-    # A chain must not end on the first stage of a synchronizer, whose
-    # output would then reach scan_out before it settles. The flops of one
-    # leaf may hold several first stages in a row, so the last flop that is
-    # none goes to the end.
+    # A chain must not end on a synchronizer's first stage, because its output
+    # would reach scan_out before it settles. One leaf can hold several first
+    # stages in a row, so we move the last flop that is not one to the end.
     if { [string match *stage_first* [[lindex $order end] getName]] } {
       for { set index [expr { [llength $order] - 2 }] } { $index >= 0 } { incr index -1 } {
         if { ![string match *stage_first* [[lindex $order $index] getName]] } {
@@ -438,6 +428,7 @@ foreach group $::scan_order_groups {
       set order [lreplace $order $index $index]
       lappend order $flop
     }
+    # Restitch and count hops
     set net $chain_entry
     set previous ""
     set hops 0
@@ -456,6 +447,7 @@ foreach group $::scan_order_groups {
       set previous $flop
       set net [so_qn_net $flop]
     }
+    # Reconnect the exit
     lassign $exit kind object
     if { $kind eq "port" } {
       $object disconnect
@@ -471,14 +463,13 @@ foreach group $::scan_order_groups {
       $chain [llength $order] $hops $same_leaf $same_branch [expr { $hops - $same_leaf - $same_branch }]]
   }
 
-  # Buffers left without loads
+  # Remove feed buffers left without loads
   while { [llength $feeders] > 0 } {
     set next {}
     foreach inst [lsort -unique $feeders] {
       set output [so_output $inst]
       set out_net [$output getNet]
-      # Only a buffer whose output drives nothing at all goes; one that
-      # drives another buffer waits until that one has gone.
+      # A buffer that still drives another buffer waits until that one is gone.
       if { $out_net ne "NULL" && ([llength [$out_net getBTerms]] > 0 \
           || [llength [$out_net getITerms]] > 1) } {
         continue
