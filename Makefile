@@ -189,7 +189,7 @@ vt-share-final:
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency hold-cells \
-	vt-share-final coupling over-block-nets ir-maps
+	vt-share-final coupling over-block-nets ir-maps top-frozen
 
 ECO_SLICE_DIR = $(PROJECT_ROOT)/build/pnr/spp_slice/results/asap7/spp_slice/atomic
 ECO_TOP_DIR = $(PROJECT_ROOT)/build/pnr/foglia_spp/results/asap7/foglia_spp/atomic
@@ -222,8 +222,10 @@ signoff:
 	$(MAKE) top-final top-eco
 	$(MAKE) eco
 	signoff run signoff/spp_slice_eco.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/foglia_spp_eco.toml $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/foglia_spp_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 eco:
 	$(MAKE) eco-synth

@@ -108,3 +108,39 @@ eco-nets-bad: $(ECO_NETS)
 		> build/eco/bad/atomic_nets.log 2>&1
 	grep -q '^FAIL key fault: 0 nets match' build/eco/bad/atomic_nets.log
 	@echo "eco-nets: a netlist without the key fault is refused"
+
+# The top's layout is Release 1.1's: its DEF must equal the start byte for
+# byte. This stands in for the sign-off command's frozen check, which refuses
+# a start that equals the final layout.
+TOP_FROZEN_DEF ?= $(ECO_TOP_RESULTS)/6_final.def
+
+.PHONY: top-frozen top-frozen-bad
+top-frozen:
+	cmp $(ECO_TOP_START)/6_final.def $(TOP_FROZEN_DEF)
+	@echo "top-frozen: $(TOP_FROZEN_DEF) is Release 1.1's top"
+
+# It must refuse a copy with one cell moved by one site
+top-frozen-bad:
+	mkdir -p build/eco/bad
+	awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( " $$(NF-4) + 54); moved = 1 } { print }' \
+		$(ECO_TOP_RESULTS)/6_final.def > build/eco/bad/foglia_spp.def
+	! $(MAKE) --no-print-directory top-frozen TOP_FROZEN_DEF=build/eco/bad/foglia_spp.def
+	@echo "top-frozen: a DEF with one cell moved is refused"
+
+# The new bench run on Release 1.1's RTL, with the patched model and bench:
+# every case that the change decides must be missed there.
+ECO_OLD_RTL := build/eco/release_1_1
+ECO_OLD_LOG := $(ECO_OLD_RTL)/atomic_length.log
+
+.PHONY: eco-cases-on-release-1-1
+eco-cases-on-release-1-1:
+	rm -rf $(ECO_OLD_RTL)
+	mkdir -p $(ECO_OLD_RTL)
+	cp -r rtl model tb $(ECO_OLD_RTL)/
+	patch -d $(ECO_OLD_RTL) -p1 --no-backup-if-mismatch < eco/model.patch
+	patch -d $(ECO_OLD_RTL) -p1 --no-backup-if-mismatch < eco/bench.patch
+	! $(call sim_cmd,$(BENCH_TOP),$(addprefix $(ECO_OLD_RTL)/,$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) $(BENCH_FILES)),+test=atomic_length +period_ns=1.25) \
+		> $(ECO_OLD_LOG) 2>&1
+	grep -m 3 'BENCH FAIL cycle' $(ECO_OLD_LOG)
+	grep 'not seen on slice' $(ECO_OLD_LOG) | sed 's/ on slice [0-3]//' | sort | uniq -c
+	grep 'cases on each of 4 slices' $(ECO_OLD_LOG)

@@ -163,3 +163,15 @@ fails = "bench:run/test=psn_window"
 patch = "tests/faults/model_whole_qpn.patch"
 build = "make eco-source"
 fails = "bench:run/test=qpn_fault"
+
+# Mutants of the ECO's own term, which the mutant draw did not reach: each is
+# planted in the patch and must fail the run that was written for the change.
+[[fault]]
+patch = "tests/faults/eco_length_at_most.patch"
+build = "make eco-source"
+fails = "bench:run/test=atomic_length"
+
+[[fault]]
+patch = "tests/faults/eco_length_head_slot.patch"
+build = "make eco-source"
+fails = "bench:run/test=atomic_length"
