@@ -39,7 +39,7 @@ slice-eco: $(ECO_NETS)
 	$(SLICE_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/spp_slice/eco_atomic.tcl \
 		RUN_LOG_NAME_STEM=6_0_atomic ECO_IN=$(ECO_SLICE_START)/6_final.odb \
 		ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_NETS=$(ECO_NETS) \
-		ECO_SDC=$(abspath $(SLICE_SDC))
+		ECO_SDC=$(abspath $(SLICE_SDC)) $(SLICE_ECO_REPAIR)
 	test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb
 	cp $(ECO_SLICE_START)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SLICE_START)/6_final.sdc $(ECO_SLICE_RESULTS)/6_final.sdc

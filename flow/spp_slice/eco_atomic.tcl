@@ -287,19 +287,18 @@ route_changed logic
 read_extraction atomic_logic
 report_modes logic
 
-# Repair that the new cells need, buffers and hold cells alone, placed in
-# fill like the logic, in every mode
+# Repair that the new cells need, in every mode. Its options keep it to
+# added buffers and hold cells, which are placed in fill like the logic.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 foreach mode $modes {
   read_mode $mode
-  repair_timing -setup -sequence buffer -skip_size_down -setup_margin 0
+  repair_timing -setup -setup_margin 0 {*}$::env(ECO_SETUP_OPTIONS)
 }
 unset_dont_use $::env(HOLD_CELLS)
 foreach mode $modes {
   read_mode $mode
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only -skip_size_down \
-    -match_cell_footprint
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 }
 set_dont_use $::env(HOLD_CELLS)
 
