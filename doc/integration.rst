@@ -422,10 +422,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both levels into ``build/views/spp_slice``
-and ``build/views/foglia_spp``, and then checks them. It reads the slice's
-routed database and the views that its flow wrote for the top, the top's
-database after its hold ECO, and the parasitics of the sign-off runs of both
-levels. It reads nothing outside the checkout but the installed tools and the
+and ``build/views/foglia_spp``, and then checks them. From Release 1.2 it
+reads the slice's database after the atomic-length ECO and the views written
+from it for the top, the top's database (Release 1.1's, after its hold ECO)
+streamed again around the ECO slice, and the parasitics of the sign-off runs
+of both levels' ECO configurations. It reads nothing outside the checkout but the installed tools and the
 platform files of the flow, and it rebuilds no layout, so the layouts and
 both sign-off runs must be complete first (``make signoff``).
 
@@ -454,6 +455,31 @@ both sign-off runs must be complete first (``make signoff``).
    * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - constraints of each mode, resolved
      - constraints of each mode, resolved
+
+Release 1.2 changes only the inside of the slice, so the pins, shapes and
+modes seen by the chip stay as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against Release 1.1
+   * - Slice GDS, netlist and parasitics
+     - new: 13 cells of the ECO, 49 nets routed again
+   * - Slice LEF
+     - the same file (pins, obstructions and the M6 bands unchanged)
+   * - Slice Liberty
+     - written again from the ECO slice, with the same pins and arcs; the
+       table values that were compared moved by hundredths of a picosecond
+       (one table of the SS view from 84.78 to 84.81 ps, for example)
+   * - Slice resolved SDC of each mode
+     - written again, from the same constraints
+   * - Top GDS
+     - new: the ECO slice merged into the same top layout
+   * - Top LEF and netlist
+     - the same (the top's DEF equals Release 1.1's byte for byte)
+   * - Top Liberty and parasitics, resolved SDC
+     - written again, the Liberty from the ECO slice's models
 
 The Liberty views are written at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
 (0.77 V, 0 C) in func mode, each in a tool session that holds only its own

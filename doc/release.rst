@@ -358,3 +358,153 @@ Open items
 * Not run for this release: ``make model``, further mutant seeds, noise and
   glitch analysis, and a whole sign-off run of the top with ``--record`` on
   the final layout (its figures were renewed by ``--only`` runs).
+
+Release 1.2
+===========
+
+Release 1.2 is Release 1.1 with one change to the key check: an in-order
+``RECV`` with opcode 3 (an atomic) passes its lookup only with a length of
+exactly 8 (*Foglia-SPP interface*, "Key check"). It is made as an ECO on
+Release 1.1's routed slice, and the top keeps Release 1.1's layout. Ports,
+registers, record layouts, latencies and throughput do not change.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - One term in the key check of the completion unit, as a patch applied
+       to a copy of the sources
+     - An atomic whose length field was corrupted passed whenever its entry
+       was long enough
+     - ``eco/rtl.patch``
+   * - The reference model applies the rule, and the bench has the run
+       ``atomic_length`` (50 cases on each slice); atomics that should pass
+       in the other runs now have length 8, as the header parser gives them
+     - The bench must check the new rule, and the old runs must not turn
+       into runs of refused atomics
+     - ``eco/model.patch``, ``eco/bench.patch``
+   * - 13 cells mapped into the routed slice in place of fill cells, the
+       changed nets routed again, repair in every mode at both corners
+       (nothing to repair)
+     - The slice is signed off; no start cell may move
+     - ``flow/spp_slice/eco_atomic.tcl``, ``scripts/eco/atomic_nets.py``,
+       ``mk/eco.mk``
+   * - The top streamed again around the ECO slice, its own database
+       unchanged
+     - The top's layout stays Release 1.1's
+     - ``mk/eco.mk`` (``top-eco-atomic``)
+   * - An ECO configuration at each level, with the same locked limits, a
+       ``[frozen]`` table, the new bench run and two mutants of the new term
+       as faults
+     - The change is signed off on its own configuration
+     - ``signoff/spp_slice_eco.toml``, ``signoff/foglia_spp_eco.toml``
+   * - ``make top-frozen`` in place of the command's frozen check at the top
+     - The command refuses a start that equals the final layout byte for
+       byte, which the top's is
+     - ``mk/eco.mk``, ``signoff/pending``
+   * - The specification states the rule, and the design review lists the
+       review of the change (E1 to E5)
+     - 
+     - ``doc/interface.rst``, ``doc/design_review.rst``, ``doc/eco.rst``
+
+Runs that sign it off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - eco_01
+     - The ECO: the start database, the cells and nets it touched, the
+       repair and the timing before and after.
+   * - eco_bench_01
+     - The new bench run missing all 14 of its decided cases on each slice
+       of Release 1.1's RTL, and the mutants of the new term.
+
+Figures
+-------
+
+Release 1.2 against Release 1.1 (release_02, in brackets), from the whole
+sign-off runs of the ECO configurations with ``--record`` on the working
+build and the own checks on the ECO layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Flat
+   * - Setup slack at SS (func)
+     - +93.2 ps (+93.2)
+     - +212.9 ps (+212.9)
+     - +140.6 ps (+140.6)
+   * - Hold slack at FF
+     - +10.8 ps (+10.8)
+     - +11.5 ps (+11.5)
+     - +10.9 ps (+10.9)
+   * - With coupling, setup at SS / hold at FF
+     - +19.5 / +7.3 ps (+19.5 / +7.1)
+     - +180.5 / +4.5 ps (+180.5 / +4.5)
+     - +100.0 / +4.5 ps (+100.0 / +4.5)
+   * - Clock skew at the flops, own report at SS
+     - 26.7 ps (26.7)
+     - 29.5 ps (29.5)
+     - \-
+   * - IR drop at 1.25x peak, worst rail
+     - 0.288% (0.288%)
+     - 1.397% (1.398%)
+     - 1.667% added at ``u_slice_1`` (1.667%)
+   * - Hold cells, area
+     - 1,183, 77.1 um2 (the same)
+     - 876, 65.6 um2 (the same)
+     - \-
+   * - Cells as placed (synthesis)
+     - 14,962 (14,949), 12,699 (12,706)
+     - 22,092 (22,092)
+     - 81,940 in all, 67,797 at synthesis (81,888, 67,825)
+   * - Power at the workload
+     - 17.85 mW (17.85)
+     - 97.02 mW with the slices (97.06)
+     - \-
+   * - Mutants caught, all / control
+     - 96.7% / 95% (96.7% / 95%)
+     - 100% / 90% (100% / 90%)
+     - \-
+   * - Faults caught
+     - 8 of 8 (6 of 6)
+     - 5 of 5 (5 of 5)
+     - \-
+
+No worst slack moved by more than 0.2 ps at any level, with or without the
+coupling bound. The new ``OR2x2`` lengthens the paths through the key fault
+by 33 ps, which had 184 ps to spare (eco_01).
+
+Open items
+----------
+
+* The sign-off command's ``frozen`` check cannot run at the top: the top's
+  layout is Release 1.1's, and the command refuses a start DEF that equals
+  the final one byte for byte. It is a ``tool:`` row in
+  ``signoff/pending``, so the top's release verdict is SIGNOFF OPEN rather than PASS, and
+  ``make top-frozen`` (the two DEFs equal byte for byte, and a copy with one
+  cell moved refused) stands in. Every other check of the top passed.
+* DRC is checked by the sign-off command on sampled windows, and further
+  draws on Release 1.2's GDS are still running at this commit.
+* No mutant of the sign-off command's draws lands on the new term; eleven
+  hand mutants of it were run, and two are planted as faults (eco_bench_01).
+* ``+seed`` does not change the bench's stimulus, in Release 1.1 either,
+  so ``random`` runs one stream.
+* The open items of Release 1.1 stand: the top's skew 0.5 ps inside its own
+  bound, the slice's setup with the coupling bound at +19.5 ps, the
+  typical-only SRAM views (timing through the banks, power and IR are
+  estimates), current density unchecked, Liberty views of func mode only,
+  and the surviving mutants of mutants_02.
+* Not run for this release: ``make model``, further mutant seeds, noise and
+  glitch analysis.

@@ -17,6 +17,24 @@ foglia_spp,setup_slack_ns,0.212911
 foglia_spp,synth_cells,17001
 foglia_spp,timed_endpoints,53967
 foglia_spp,wire_length_um,486727
+foglia_spp_eco,bench_cycles,5644
+foglia_spp_eco,bench_events_per_kcycle,1000
+foglia_spp_eco,bench_slice_events_per_kcycle,500
+foglia_spp_eco,bench_workload_from_ns,729
+foglia_spp_eco,bench_workload_to_ns,3229
+foglia_spp_eco,cell_area_um2,4362.55
+foglia_spp_eco,core_area_um2,27606.6
+foglia_spp_eco,die_area_um2,81954.1
+foglia_spp_eco,excepted_endpoints,2852
+foglia_spp_eco,exceptions,10
+foglia_spp_eco,hold_slack_ns,0.01151
+foglia_spp_eco,max_delays_ns,17.65
+foglia_spp_eco,period_ns,1.25
+foglia_spp_eco,power_mw,97.0203
+foglia_spp_eco,setup_slack_ns,0.212911
+foglia_spp_eco,synth_cells,17001
+foglia_spp_eco,timed_endpoints,53967
+foglia_spp_eco,wire_length_um,486727
 spp_slice,bench_cycles,5644
 spp_slice,bench_events_per_kcycle,1000
 spp_slice,bench_slice_events_per_kcycle,500
@@ -34,3 +52,20 @@ spp_slice,setup_slack_ns,0.093177
 spp_slice,synth_cells,12706
 spp_slice,timed_endpoints,33600
 spp_slice,wire_length_um,114817
+spp_slice_eco,bench_cycles,5644
+spp_slice_eco,bench_events_per_kcycle,1000
+spp_slice_eco,bench_slice_events_per_kcycle,500
+spp_slice_eco,bench_workload_from_ns,729
+spp_slice_eco,bench_workload_to_ns,3229
+spp_slice_eco,cell_area_um2,2912.02
+spp_slice_eco,core_area_um2,11795.1
+spp_slice_eco,die_area_um2,12282
+spp_slice_eco,excepted_endpoints,0
+spp_slice_eco,exceptions,2
+spp_slice_eco,hold_slack_ns,0.010849
+spp_slice_eco,period_ns,1.25
+spp_slice_eco,power_mw,17.8458
+spp_slice_eco,setup_slack_ns,0.093155
+spp_slice_eco,synth_cells,12699
+spp_slice_eco,timed_endpoints,33600
+spp_slice_eco,wire_length_um,115052
