@@ -420,12 +420,22 @@ Runs that sign it off
 
    * - Run
      - What it shows
+   * - release_03
+     - From a clean clone of commit cb4978a, beside the locked limits, with
+       an empty build folder and ``HOME``, ``make signoff
+       SIGNOFF_FLAGS=--release`` rebuilt Release 1.1's levels, ran the ECO
+       and gave SIGNOFF PASS on ``spp_slice_eco`` and SIGNOFF FAIL on
+       ``foglia_spp_eco``, whose only failed check is ``frozen``; every own
+       check passed, and ``make views`` built and checked the views.
    * - eco_01
      - The ECO: the start database, the cells and nets it touched, the
        repair and the timing before and after.
    * - eco_bench_01
      - The new bench run missing all 14 of its decided cases on each slice
        of Release 1.1's RTL, and the mutants of the new term.
+   * - drc_03
+     - Further draws of the sampled DRC on Release 1.2's GDS: the slice's
+       reach 54.0%, the top's 40.3%.
 
 Figures
 -------
@@ -492,11 +502,14 @@ Open items
 * The sign-off command's ``frozen`` check cannot run at the top: the top's
   layout is Release 1.1's, and the command refuses a start DEF that equals
   the final one byte for byte. It is a ``tool:`` row in
-  ``signoff/pending``, so the top's release verdict is SIGNOFF OPEN rather than PASS, and
+  ``signoff/pending``, so the top's release verdict is SIGNOFF FAIL (release_03), and
   ``make top-frozen`` (the two DEFs equal byte for byte, and a copy with one
   cell moved refused) stands in. Every other check of the top passed.
-* DRC is checked by the sign-off command on sampled windows, and further
-  draws on Release 1.2's GDS are still running at this commit.
+* DRC is checked by the sign-off command on sampled windows. On Release
+  1.2's GDS the release run's draw and seeds 2 to 4 checked 68 of the
+  slice's 126 windows (54.0%) and 350 of the top's 868 (40.3%), all clean
+  (drc_03). The top is under half of its die, and would need about three
+  more draws.
 * No mutant of the sign-off command's draws lands on the new term; eleven
   hand mutants of it were run, and two are planted as faults (eco_bench_01).
 * ``+seed`` does not change the bench's stimulus, in Release 1.1 either,
