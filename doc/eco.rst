@@ -75,10 +75,10 @@ was and no start cell moves. Those fill cells are removed. The nets whose
 pins change (the 32 length bits, the two opcode bits, the key fault and the
 new nets) are routed again by incremental global and detailed routing. Setup
 and hold are then repaired in every mode at the slow and fast corners on
-extracted parasitics, and the repair may only add buffers and hold cells, which are placed
-the same way. It found nothing to repair (runs/eco_01). The result is written as its own flow variant, ``atomic``,
-beside Release 1.1's database, with its DEF, GDS, netlist, parasitics and
-views.
+extracted parasitics, and the repair may only add buffers and hold cells,
+which are placed the same way. It found nothing to repair (run eco_01). The
+result is written as its own flow variant, ``atomic``, beside Release 1.1's
+database, with its DEF, GDS, netlist, parasitics and views.
 
 Timing paths that the change lengthens:
 
