@@ -435,7 +435,7 @@ Runs that sign it off
        of Release 1.1's RTL, and the mutants of the new term.
    * - drc_03
      - Further draws of the sampled DRC on Release 1.2's GDS: the slice's
-       reach 54.0%, the top's 40.3%.
+       reach 54.0%, the top's 44.2%.
 
 Figures
 -------
@@ -506,10 +506,10 @@ Open items
   ``make top-frozen`` (the two DEFs equal byte for byte, and a copy with one
   cell moved refused) stands in. Every other check of the top passed.
 * DRC is checked by the sign-off command on sampled windows. On Release
-  1.2's GDS the release run's draw and seeds 2 to 4 checked 68 of the
-  slice's 126 windows (54.0%) and 350 of the top's 868 (40.3%), all clean
-  (drc_03). The top is under half of its die, and would need about three
-  more draws.
+  1.2's GDS the release run's draw and further seeds checked 68 of the
+  slice's 126 windows (54.0%, seeds 2 to 4) and 384 of the top's 868
+  (44.2%, seeds 2 to 5), all clean (drc_03). The top is under half of its
+  die, and would need two or three more draws.
 * No mutant of the sign-off command's draws lands on the new term; eleven
   hand mutants of it were run, and two are planted as faults (eco_bench_01).
 * ``+seed`` does not change the bench's stimulus, in Release 1.1 either,

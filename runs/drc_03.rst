@@ -33,18 +33,20 @@ Top::
    build/drc/foglia_spp_eco_seed2: 174 windows, 245 of 868 together
    build/drc/foglia_spp_eco_seed3: 174 windows, 297 of 868 together
    build/drc/foglia_spp_eco_seed4: 174 windows, 350 of 868 together
-   FAIL: 350 of 868 windows checked (40.3%, more than 50% needed)
+   build/drc/foglia_spp_eco_seed5: 174 windows, 384 of 868 together
+   FAIL: 384 of 868 windows checked (44.2%, more than 50% needed)
 
-The top's draws 2 to 4 passed (``PASS drc 3 of 3 items``), each in 6,108 to
-6,378 s on three cores beside the other runs. The base draw here is the
+The top's draws 2 to 5 passed (``PASS drc 3 of 3 items``), seeds 2 to 4
+each in 6,108 to 6,378 s on three cores beside the other runs, seed 5 in
+1,686 s on ten cores after the release run. The base draw here is the
 release run's own, which is the same draw as that of the working build's
-whole run (same seed, same layout). A draw of seed 5 was stopped at 78 of
-its 174 windows so that the release run could have the machine, and does
-not count. Every completed draw on both levels was clean: no marker outside
+whole run (same seed, same layout). A first draw of seed 5, stopped at 78
+of its windows so that the release run could have the machine, was made
+again whole afterwards. Every completed draw on both levels was clean: no marker outside
 the rules that stock blocks break too.
 
 The top is still under half of its die. Each new draw adds fewer windows
-(71, 52, 53), because the draw favours the windows over the spine and the
+(71, 52, 53, 34), because the draw favours the windows over the spine and the
 channels, which hold the top's own wires, and windows inside the slices come
-up rarely. At about 7.5 hours of one core a draw, reaching half of the die
-would take about three more draws. The item stays open.
+up rarely. At about five hours of one core a draw (4.7 to 5.3), reaching half of the
+die would take two or three more draws. The item stays open.
