@@ -181,58 +181,26 @@ vt-share-final:
 	$(PYTHON) scripts/vt_share.py $(VT_SLICE_DEF)
 	$(PYTHON) scripts/vt_share.py $(VT_TOP_DEF)
 
-# Release 1.2: Release 1.1's levels from the sources to GDS (the top's hold
-# ECO included), the patched copy of the sources, the atomic-length ECO on
-# the routed slice and the top streamed again around it, then the sign-off
-# command on the ECO configuration of each level, slice first, and the
-# project's own checks on the ECO layouts.
+# Every level from the sources to GDS, the top's hold ECO included, then the
+# sign-off command on each level, slice first, and the project's own checks.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency hold-cells \
-	vt-share-final coupling over-block-nets ir-maps top-frozen
+	vt-share-final coupling over-block-nets ir-maps
 
-ECO_SLICE_DIR = $(PROJECT_ROOT)/build/pnr/spp_slice/results/asap7/spp_slice/atomic
-ECO_TOP_DIR = $(PROJECT_ROOT)/build/pnr/foglia_spp/results/asap7/foglia_spp/atomic
-ECO_VIEWS_DIR = $(PROJECT_ROOT)/build/pnr/spp_slice/abstract_atomic
-ECO_CHECK_VARS = SLICE_RESULTS=$(ECO_SLICE_DIR) TOP_RESULTS=$(ECO_TOP_DIR) SLICE_ABSTRACT=$(ECO_VIEWS_DIR) \
-	HOLD_TOP_DB=$(ECO_TOP_DIR)/6_final.odb \
-	HOLD_SLICE_SPEF=$(PROJECT_ROOT)/build/signoff/spp_slice_eco/parasitics/FF.spef \
-	HOLD_TOP_SPEF=$(PROJECT_ROOT)/build/signoff/foglia_spp_eco/parasitics/FF.spef \
-	NETCHECK_VARIANT=atomic NETCHECK_DIR=build/netcheck_atomic \
-	FLAT_WORK=build/flat/atomic FLAT_SLICE_DB=$(ECO_SLICE_DIR)/6_final.odb FLAT_TOP_DB=$(ECO_TOP_DIR)/6_final.odb \
-	FLAT_SLICE_SPEF=build/signoff/spp_slice_eco/parasitics/CORNER.spef \
-	FLAT_TOP_SPEF=build/signoff/foglia_spp_eco/parasitics/CORNER.spef \
-	LATENCY_SOURCE=build/eco/source \
-	VT_SLICE_DEF=$(ECO_SLICE_DIR)/6_final.def VT_TOP_DEF=$(ECO_TOP_DIR)/6_final.def \
-	COUPLING_WORK=build/coupling_atomic COUPLING_SLICE_DB=$(ECO_SLICE_DIR)/6_final.odb \
-	COUPLING_TOP_DB=$(ECO_TOP_DIR)/6_final.odb COUPLING_VIEWS=$(ECO_VIEWS_DIR) \
-	COUPLING_SLICE_SPEF=build/signoff/spp_slice_eco/parasitics/CORNER.spef \
-	COUPLING_TOP_SPEF=build/signoff/foglia_spp_eco/parasitics/CORNER.spef \
-	OVER_BLOCK_DB=$(ECO_TOP_DIR)/6_final.odb OVER_BLOCK_SPEF=build/signoff/foglia_spp_eco/parasitics/SS.spef \
-	OVER_BLOCK_SLICE_LIB=$(ECO_VIEWS_DIR)/spp_slice_slow.lib \
-	IR_SLICE_RUN=build/signoff/spp_slice_eco/ir IR_TOP_RUN=build/signoff/foglia_spp_eco/ir \
-	IR_TOP_DEF=$(ECO_TOP_DIR)/6_final.def
-
-.PHONY: signoff own-checks eco
+.PHONY: signoff own-checks
 # The own checks run with -k, so that one miss does not hide the others;
-# make still fails if any of them does.
+# make still fails if any of them does. A failing top run does not stop
+# them; its status is kept.
 signoff:
 	$(MAKE) synth
 	$(MAKE) slice-abstract
 	$(MAKE) top-final top-eco
-	$(MAKE) eco
-	signoff run signoff/spp_slice_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/spp_slice.toml $(SIGNOFF_FLAGS)
 	status=0; \
-	signoff run signoff/foglia_spp_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/foglia_spp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-eco:
-	$(MAKE) eco-synth
-	$(MAKE) slice-eco
-	$(MAKE) eco-equiv
-	$(MAKE) slice-eco-abstract
-	$(MAKE) top-eco-atomic
-
 own-checks:
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_VARS)
+	$(MAKE) -k $(OWN_CHECKS)

@@ -52,6 +52,7 @@
       "+test=backlog",
       "+test=key_order",
       "+test=qpn_fault",
+      "+test=atomic_length",
       "+test=core_reset",
       "+test=timer",
       "+test=registers",

@@ -6,9 +6,9 @@ DRC_WORK := build/drc
 DRC_SLICE_SEEDS ?= 2 3 4
 DRC_TOP_SEEDS ?= 2 3 4 5 6 7
 DRC_CORES ?= 4
-# Release 1.2's configurations, whose own runs are the base draws
-DRC_SLICE ?= spp_slice_eco
-DRC_TOP ?= foglia_spp_eco
+# The configurations whose own whole runs are the base draws
+DRC_SLICE ?= spp_slice
+DRC_TOP ?= foglia_spp
 
 .PHONY: drc-seeds-slice drc-seeds-top drc-coverage
 

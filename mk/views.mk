@@ -9,12 +9,11 @@ VIEWS_MODES := func shift capture
 # Sign-off names its extractions after the kit's corners.
 VIEWS_SPEF_CORNERS := SS TT FF
 
-# Release 1.2's layouts: the slice after the atomic-length ECO, and the top
-# streamed again around it
-VIEWS_SLICE_RESULTS ?= build/pnr/spp_slice/results/asap7/spp_slice/atomic
-VIEWS_SLICE_ABSTRACT ?= build/pnr/spp_slice/abstract_atomic
-VIEWS_TOP_RESULTS ?= build/pnr/foglia_spp/results/asap7/foglia_spp/atomic
-VIEWS_PARASITICS ?= build/signoff/LEVEL_eco/parasitics
+# The signed-off layouts: the routed slice, and the top after its hold ECO
+VIEWS_SLICE_RESULTS ?= build/pnr/spp_slice/results/asap7/spp_slice/base
+VIEWS_SLICE_ABSTRACT ?= build/pnr/spp_slice/abstract
+VIEWS_TOP_RESULTS ?= build/pnr/foglia_spp/results/asap7/foglia_spp/eco
+VIEWS_PARASITICS ?= build/signoff/LEVEL/parasitics
 
 VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_VT="LVT SLVT"
 VIEWS_SLICE_ENV = $(VIEWS_ENV) VIEWS_SRAMS=fakeram_256x64 VIEWS_BLOCK_LIBS=

@@ -149,3 +149,13 @@ fails = "bench:run/test=psn_window"
 [[fault]]
 patch = "tests/faults/model_whole_qpn.patch"
 fails = "bench:run/test=qpn_fault"
+
+# Mutants of the atomic length term (from Release 1.2), which the mutant draw
+# did not reach: each must fail the run that was written for the rule.
+[[fault]]
+patch = "tests/faults/eco_length_at_most.patch"
+fails = "bench:run/test=atomic_length"
+
+[[fault]]
+patch = "tests/faults/eco_length_head_slot.patch"
+fails = "bench:run/test=atomic_length"
