@@ -63,8 +63,3 @@ SLICE_ROUTE_HOLD = ROUTE_HOLD_OPTIONS="-hold_missed_only -skip_size_down"
 # The slice's tree is evened out after the banks are hung on it, ahead of
 # timing repair; the limit is in ps and leaves room for routing under 30 ps.
 SLICE_CLOCK_BALANCE = CLOCK_BALANCE_TCL=$(TOOLS_DIR)/hooks/clock_balance.tcl CLOCK_BALANCE_SKEW=15
-
-# The atomic-length ECO's repair may only add cells: buffers for setup, and
-# hold cells that leave the others in place.
-SLICE_ECO_REPAIR = ECO_SETUP_OPTIONS="-sequence buffer -skip_size_down" \
-	ECO_HOLD_OPTIONS="-hold_missed_only -skip_size_down -match_cell_footprint"
