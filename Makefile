@@ -186,7 +186,7 @@ vt-share-final:
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency hold-cells \
-	vt-share-final coupling over-block-nets ir-maps
+	vt-share-final coupling over-block-nets ir-maps spare-cells
 
 .PHONY: signoff own-checks
 # The own checks run with -k, so that one miss does not hide the others;

@@ -285,3 +285,105 @@ It reported the five below, and the plan was changed before the ECO ran.
        with no code of its own, that the firmware decides how the
        requester is told, and gives both examples.
      - *Foglia-SPP interface*, "Key check".
+
+Review of the Release 1.3 spare-cell plan
+-----------------------------------------
+
+The spare-cell plan of Release 1.3 (*Spare cells*) was reviewed with the
+specification and the plan only, before the flows were changed. The
+reviewer ran two small cases of its own outside the project: the router on
+a six-cell netlist, and the sign-off command's structure, equiv and rtl
+checks on a one-register design with spares added. It found the tie count,
+the structure and equivalence of tied spares, the reset X-check, the
+placement steps' handling of FIXED cells and the reach of a slice fix under
+the M6 bands to hold, and reported the nine faults below. The plan was
+changed before the first build of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The released spares and tie nets are dont_touch, so step 2 of the
+       metal-only procedure stops (ODB-0372 on disconnecting from a
+       dont_touch net, ODB-0370 on a dont_touch instance). The router's
+       global connection also skips a dont_touch cell, so spares made
+       dont_touch before their supplies are joined float.
+     - high
+     - Cells are created, placed and fixed, their supplies joined, their
+       inputs tied and only then set dont_touch. The procedure clears
+       dont_touch on the chosen spares first and sets it again after. The
+       check looks at each spare's supplies.
+     - ``make spare-cells`` (supplies); a rehearsal of the procedure on the
+       released slice is not run (open).
+   * - P2
+     - A spare flop's output may legally drive a buffer: the port buffer at
+       a chain's end, or a hold buffer that shift-mode repair puts before
+       the next scan input. The rule "only the next scan input" then fails
+       on a correct layout.
+     - high
+     - The check follows the flow's buffers from a spare flop's output to
+       exactly one scan input or scan output and refuses any other load.
+     - ``make spare-cells`` on both final layouts.
+   * - P3
+     - The cluster table summed to 21 cells, not 22, and the count was set
+       against estimates of the placed cells; nothing failed below 2%.
+     - high
+     - A BUFx4 makes 22. The slice grid went from 15 clusters to 20 and the
+       top's from 27 to 30, and the check fails below 2% with its
+       denominator stated.
+     - ``make spare-cells`` (share), ``make spare-cells-bad`` (a layout cut
+       below 2% is refused).
+   * - P4
+     - After a fix, the spares it used are no longer tied, so the check
+       would fail on every fixed layout.
+     - medium
+     - The check takes the list of used spares, checks that they kept cell
+       and place, and judges the rest.
+     - ``--used`` of the check; no fix has been made yet.
+   * - P5
+     - Grid targets on the slice's banks or the top's key banks, moved
+       aside, could leave a logic cell more than 25 um from a cluster, or
+       land in a bank's pin channel; the 25 um was not defined.
+     - medium
+     - Targets move to the nearest free rows outside macros, halos and a
+       5 um strip in front of each bank's pins (a whole channel cannot stay
+       empty within 25 um); the distance is to the farthest cell of a
+       complete cluster, and the check runs on the placed slice in CI.
+     - ``make spare-cells`` (largest distance on both levels) and
+       ``make spare-cells-placed`` in CI.
+   * - P6
+     - A stronger driver made by paralleling two spare inverters is a net
+       with two drivers, which the structure check refuses.
+     - medium
+     - The sentence is gone and each cluster holds a BUFx4.
+     - *Spare cells*, content table.
+   * - P7
+     - Nothing kept a slice fix's wires out of the reserved M6 bands, and
+       the slice's sign-off does not know them.
+     - medium
+     - The procedure routes fix nets on M2 to M5 and runs the band test on
+       the result; the top is signed off again on the new slice views.
+     - *Spare cells*, "A metal-only change" (procedure only).
+   * - P8
+     - The top's timer domain has a chain of its own and no spare flop, so
+       a fix there could not be metal-only.
+     - low
+     - Two spare flops on ``tmr_clk`` in the cluster nearest the timer
+       registers, stitched into the timer chain.
+     - ``make spare-cells`` (the clock of each spare flop).
+   * - P9
+     - The check accepted any tie cell (a design tie, or one with more than
+       eight loads), and did not look at FIXED status, a spare flop's clock
+       or its scan enable.
+     - low
+     - The check asks for a spare tie of the same cluster with at most
+       eight loads, all spare inputs, FIXED status, the clock tree and the
+       scan enable.
+     - ``make spare-cells-bad`` (design tie or overloaded tie, a spare left
+       PLACED).

@@ -16,8 +16,11 @@ proc say { text } {
 
 # Hold cells are the repair's own (hold<N>) and any HB* instance. The flow
 # keeps HB cells out of everything but hold repair, which also resizes port
-# buffers into them.
+# buffers into them. Spare cells (spare_*) are never counted as repair.
 proc is_hold_cell { inst } {
+  if { [string match spare_* [$inst getName]] } {
+    return 0
+  }
   return [expr { [regexp {^hold[0-9]+$} [$inst getName]] \
     || [string match HB* [[$inst getMaster] getName]] }]
 }
@@ -189,12 +192,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core cell area
+# Core cell area, spares apart
 set cells 0
 set cell_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
     continue
   }
   incr cells
@@ -203,7 +211,8 @@ foreach inst [$block getInsts] {
 
 # Report
 say "layout: $::env(HOLD_DB)"
-say [format "standard cells (core, no fill or taps): %d, %.1f um2" $cells $cell_area]
+say [format "standard cells (core, no fill, taps, ties or spares): %d, %.1f um2, and %d spares" \
+  $cells $cell_area $spares]
 say [format "hold cells: %d, %.1f um2 (%.1f%% of the cell area)" $count $area \
   [expr { $cells > 0 ? 100.0 * $area / $cell_area : 0 }]]
 say "  of which other cells resized into hold cells: $resized"

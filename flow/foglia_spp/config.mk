@@ -60,6 +60,11 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+# Spare-cell clusters, columns by rows over the spine, which holds the only rows
+export SPARE_GRID = 10 3
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_PIN_KEEPOUT = 5.0
+export SPARE_TIMER_CLOCK = tmr_clk
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 export FIRST_SCAN_CHAIN = 32

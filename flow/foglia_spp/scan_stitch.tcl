@@ -1,4 +1,7 @@
-# Top scan chains stitched by location after the first global placement
+# Spare cells, then top scan chains stitched by location after the first global placement
+
+# The spare flops are created first, so that they join the chains of their clocks.
+source $::env(TOP_FLOW_DIR)/../spp_slice/spares.tcl
 
 set block [ord::get_db_block]
 set core_chains $::env(CORE_SCAN_CHAINS)

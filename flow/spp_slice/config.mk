@@ -53,6 +53,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+# Spare-cell clusters, columns by rows over the core
+export SPARE_GRID = 5 4
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_PIN_KEEPOUT = 5.0
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_constraints.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl

@@ -1,4 +1,7 @@
-# Scan chains stitched by location after the first global placement
+# Spare cells, then scan chains stitched by location after the first global placement
+
+# The spare flops are created first, so that they join the chains.
+source $::env(SLICE_FLOW_DIR)/spares.tcl
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
