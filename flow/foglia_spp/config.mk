@@ -77,12 +77,18 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW = 30
+# The builder's own bound leaves about 7 ps for routing under the 27 ps that
+# the top's flops are held to: routed trees came out 5 to 7 ps above the
+# builder's estimate at SS.
+export CTS_MAX_SKEW = 20
 # The builder keeps the trunk, which is dont_touch, and grows the register
 # tree under its top root, balancing the gated branches with the rest.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+# First buffer behind each clock gate. The builder put a BUFx4 there, and the
+# key table's gated registers ended 20 ps behind the ungated leaves.
+export CLOCK_GATE_BUFFER = BUFx8_ASAP7_75t_L
 # The key banks want 50 ps of hold on every input at every corner, and are
 # clocked level with the crossbar's flops (one level above their leaf). Two
 # levels clocked them a stage ahead and halved their hold cells, but the

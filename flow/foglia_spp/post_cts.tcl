@@ -83,9 +83,42 @@ foreach name $::key_bank_clock_pins {
   [$bank findITerm clk] connect $bank_net
   $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
   $buffer setPlacementStatus PLACED
+
+  # The bank buffer and its wire land on a net that the tree builder sized
+  # for leaf buffers alone, so its driver takes the bank buffer's size.
+  set feed_driver [[driver_of $feed] getInst]
+  set sizes $::env(CTS_BUF_LIST)
+  if { [lsearch $sizes [[$feed_driver getMaster] getName]] < [lsearch $sizes $::env(CLOCK_TRUNK_CELL)] } {
+    puts "[$feed_driver getName]: [[$feed_driver getMaster] getName] resized to $::env(CLOCK_TRUNK_CELL) for the bank"
+    $feed_driver swapMaster $bank_master
+  }
   puts [format "%s: clock from %s on %s, beside %s, %.1f um from the pin" $name \
     [$buffer getName] [$feed getName] [$leaf_buffer getName] [expr { double($best_distance) / $dbu }]]
   incr bank_index
+}
+
+# Gated branches
+# The builder starts each gated branch with a small buffer behind the ICGx1,
+# and those branches ended about 20 ps behind the ungated leaves once
+# routed. That first buffer takes CLOCK_GATE_BUFFER.
+set sizes $::env(CTS_BUF_LIST)
+set gate_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  foreach iterm [$gated getITerms] {
+    set load [$iterm getInst]
+    set load_name [[$load getMaster] getName]
+    if { [$iterm isInputSignal] && [string match BUF* $load_name]
+         && [lsearch $sizes $load_name] < [lsearch $sizes $::env(CLOCK_GATE_BUFFER)] } {
+      $load swapMaster $gate_buffer
+    }
+  }
 }
 global_connect
 detailed_placement

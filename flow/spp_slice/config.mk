@@ -62,6 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
+# Every repair_design keeps a driver's load under a fifth of its capacitance
+# limit. The coupling check counts coupled and band-edge capacitance twice at
+# SS, which costs a stage about 300 ps times the added load over the
+# driver's limit: an INVx1 on an M6 wire beside a reserved band lost 84 ps
+# there. A fifth catches every such net of Release 1.2's slice.
+export CAP_MARGIN = 80
 
 # Clock tree
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
