@@ -418,6 +418,34 @@ clocked at the mean arrival must keep that much before the pin, and the
 slice's Liberty views hold it to it. The scan ports get 40% of the period
 outside, with a minimum of zero.
 
+Spare cells
+-----------
+
+From Release 1.3 both levels carry clusters of spare cells, so that a later
+functional fix changes only metal and via layers (*Spare cells*). The slice
+has 20 clusters on a 5 x 4 grid over its core, 440 spares in all, and each
+slice instance carries its own. The top has 30 clusters on a 10 x 3 grid
+over the spine and two extra timer-domain spare flops, 662 spares. Each
+cluster holds INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
+OR4x1, AND4x1, OA211x2, AO22x1, AOI22x1 and two SDFHx1, with seven TIELOx1
+tie cells holding every input low. *Spare-cell map* gives each cluster's
+place. Every standard cell of either level lies within 25 um of the
+farthest cell of a complete cluster.
+
+The spare flops are on ``clk`` (the two extra ones in the top on
+``tmr_clk``), their scan enable is ``scan_en`` and they sit in the scan
+chains, so a tester shifts through them and the chain lengths include them.
+Their data inputs are tied, so after the first clock they hold 0 and add
+nothing to the functional state. Gate outputs are left open.
+
+A metal-only change on the released databases follows the procedure in
+*Spare cells* ("A metal-only change"): the chosen spares and their tie nets
+lose dont_touch, their inputs are moved from the tie nets to the design's
+nets, the changed nets are routed again on M2 to M5 (in the slice the M6
+bands stay clear), and the result is judged by the sign-off command with a
+``[frozen]`` table that keeps ``base_layers`` against the released DEF. A
+slice fix is followed by the top's sign-off on the new slice views.
+
 Hand-off views
 --------------
 

@@ -2,8 +2,10 @@
 
 # The outline is set for 53% after routing. Clock and hold buffers add 11% to
 # the placed area (56.0% placed against 62.3% routed on one outline), so the
-# placed design must lie near 53 / 1.11 = 47.6%.
-set utilization_range {46.6 48.6}
+# placed design must lie near 53 / 1.11 = 47.6%. From Release 1.3 the spare
+# clusters and their ties add 57.7 um2, 0.5% of the core, so the window
+# moves up by that much.
+set utilization_range {47.1 49.1}
 set aspect_ratio 1.6
 set die_margin_max 1.5
 set chain_count 8

@@ -223,6 +223,8 @@ def main():
     parser.add_argument("--placed", action="store_true",
                         help="layout before the clock tree: spare flops may still be on the clock port's net")
     parser.add_argument("--used", help="spares that a metal-only fix used, one name a line")
+    parser.add_argument("--map", help="write the cluster map as a reStructuredText table here")
+    parser.add_argument("--title", default="", help="heading of the map")
     parser.add_argument("--reference", help="DEF of the released layout, for the places of used spares")
     args = parser.parse_args()
     if args.timer_flops and not args.timer_clock:
@@ -551,12 +553,28 @@ def main():
 
     # Cluster map
     print("cluster map (centre in um, cells, clock of each spare flop):")
+    rows = []
     for cluster in sorted(clusters):
         names = clusters[cluster]
         xs, ys = zip(*(centre(name) for name in names))
         flops = " ".join(f"{n.split('_', 2)[2]}:{flop_clocks.get(n, 'used' if n in used else '-')}"
                          for n in sorted(names) if spare_kind(n).startswith("SDF"))
-        print(f"  {cluster} {(min(xs) + max(xs)) / 2:8.2f} {(min(ys) + max(ys)) / 2:8.2f} {len(names):3d}  {flops}")
+        x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+        print(f"  {cluster} {x:8.2f} {y:8.2f} {len(names):3d}  {flops}")
+        spare_count = sum(1 for n in names if spare_kind(n) != "tie")
+        clocks = sorted({flop_clocks.get(n, "-") for n in names if spare_kind(n).startswith("SDF")})
+        rows.append((cluster, x, y, spare_count, len(names) - spare_count, ", ".join(clocks)))
+    if args.map:
+        with open(args.map, "w") as out:
+            if args.title:
+                out.write(f"{args.title}\n{'-' * len(args.title)}\n\n")
+            out.write(".. list-table::\n   :header-rows: 1\n\n")
+            out.write("   * - Cluster\n     - Centre x (um)\n     - Centre y (um)\n"
+                      "     - Spares\n     - Ties\n     - Flop clocks\n")
+            for cluster, x, y, spare_count, tie_count, clocks in rows:
+                out.write(f"   * - ``{cluster}``\n     - {x:.2f}\n     - {y:.2f}\n"
+                          f"     - {spare_count}\n     - {tie_count}\n     - {clocks}\n")
+            out.write("\n")
 
     if failures:
         print(f"check_spares: {len(failures)} failed")
