@@ -13,7 +13,7 @@ SPARE_TOP_SLICE_LEF ?= $(PROJECT_ROOT)/build/pnr/foglia_spp/slice_views/spp_slic
 
 # Cluster count of each level from its grid setting
 spare_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
-spare_clusters = $$(( $(word 1,$(call spare_setting,$(1),SPARE_GRID)) * $(word 2,$(call spare_setting,$(1),SPARE_GRID)) ))
+spare_clusters = $(shell expr $(word 1,$(call spare_setting,$(1),SPARE_GRID)) \* $(word 2,$(call spare_setting,$(1),SPARE_GRID)))
 
 # The top's timer cluster holds two more flops, on the timer clock.
 SPARE_TIMER_FLOPS := 2

@@ -7,7 +7,7 @@ import sys
 
 SPARE_CELL = re.compile(r"^spare_(c\d+)_")
 SPARE_GATE = re.compile(r"^spare_c\d+_(?!tie_)[A-Za-z0-9]+_\d+$")
-TIE_NET = re.compile(r"^spare_c\d+_tie_\d+$")
+TIE_NET = re.compile(r"^spare_c\d+_low_\d+$")
 # Cells that the share leaves out: fill, decap and macros
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)|^fakeram|^spp_slice$")
 SHARE_MIN = 2.0
