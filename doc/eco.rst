@@ -15,6 +15,8 @@ Release 1.1 is signed off and frozen, so the change is made as an ECO. Its
 RTL, scripts and databases stay as they are, and ``make`` still rebuilds
 them. The change is a patch in ``eco/`` that make applies to a copy of the
 sources, and a script that maps the change into the routed slice database.
+From Release 1.3 the change is in the RTL itself, and the patches, scripts
+and make targets named below are kept at Release 1.2's commit cb4978a.
 
 RTL
 ---

@@ -19,7 +19,10 @@ the block's central spine (y from 89.64 to 181.44 um). The test pins are on
 the south edge under the channel between the two southern slices. The north
 edge has no pins. Positions are pin centres from the die's lower left corner,
 read from the top's final database, and the LEF view gives every pin's exact
-shape.
+shape. The pin placer sets each stream pin's place within its group's range
+from the placement, so Release 1.3, laid out again, moved the stream pins
+within the same edges and order groups (the ranges below are Release 1.3's);
+the clock, reset, timer and test pins kept their places.
 
 .. list-table::
    :header-rows: 1
@@ -56,14 +59,14 @@ shape.
      - ``in_tdata``, ``in_tvalid``, ``in_tready``
      - 130
      - M4
-     - y = 138.636 to 168.108
+     - y = 138.636 to 165.900
      - ``clk``
      - 560 ps, inputs and ``in_tready``
    * - east
      - ``out_tdata``, ``out_tvalid``, ``out_tready``
      - 130
      - M4
-     - y = 141.324 to 176.844
+     - y = 141.612 to 177.132
      - ``clk``
      - 625 ps, outputs and ``out_tready``
    * - south
@@ -109,8 +112,9 @@ carries it along the spine's centre line to a hub at the die centre, from
 which four equal branches run to the slices' clock pins and one more stage
 feeds the top's register tree. Each slice branch is shortened by the slice's
 own insertion delay, so slice flops and top flops see the same latency. The
-figures below are from the routed and extracted top of top_route_10, whose
-tree the hold ECO keeps, and the sign-off figures from release_01.
+figures below are from the own clock report on the routed and extracted top
+of Release 1.3 after its hold ECO (skew_01), and the sign-off figure from
+the top's whole sign-off run of Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -119,20 +123,20 @@ tree the hold ECO keeps, and the sign-off figures from release_01.
      - SS
      - FF
    * - Insertion delay to the top flops, min / mean / max
-     - 359.1 / 367.8 / 384.4 ps
-     - 213.9 / 222.4 / 234.9 ps
+     - 369.8 / 377.7 / 391.3 ps
+     - 220.5 / 226.7 / 235.8 ps
    * - Skew among the top flops
-     - 25.3 ps (limit 30)
-     - 21.0 ps
+     - 21.6 ps (limit 30, aim 27)
+     - 15.3 ps
    * - Slice flops against top flops
-     - -5.7 to -2.9 ps
-     - -3.7 to -1.2 ps
+     - -2.2 to +0.3 ps
+     - -0.6 to +2.1 ps
    * - Sign-off skew at the port registers
-     - port skew 15.7 ps (limit 62.5)
+     - port skew 7.6 ps (limit 62.5)
      - \-
 
-The slice's own tree adds 175.3 ps at SS and 103.2 ps at FF behind its clock
-pin (slice_route_10). The Liberty views carry the insertion delay of both
+The slice's views carry 163.1 ps at SS and 94.1 ps at FF of insertion delay
+behind its clock pin. The Liberty views carry the insertion delay of both
 clocks as their minimum and maximum clock tree paths, early and late with the
 OCV derates of the constraints, so the chip can balance its own registers
 against the block's.
@@ -450,13 +454,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both levels into ``build/views/spp_slice``
-and ``build/views/foglia_spp``, and then checks them. From Release 1.2 it
-reads the slice's database after the atomic-length ECO and the views written
-from it for the top, the top's database (Release 1.1's, after its hold ECO)
-streamed again around the ECO slice, and the parasitics of the sign-off runs
-of both levels' ECO configurations. It reads nothing outside the checkout but the installed tools and the
-platform files of the flow, and it rebuilds no layout, so the layouts and
-both sign-off runs must be complete first (``make signoff``).
+and ``build/views/foglia_spp``, and then checks them. It reads the routed
+slice and the views written from it for the top, the top after its hold
+ECO, and the parasitics of both levels' sign-off runs. It reads nothing
+outside the checkout but the installed tools and the platform files of the
+flow, and it rebuilds no layout, so the layouts and both sign-off runs must
+be complete first (``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -484,30 +487,30 @@ both sign-off runs must be complete first (``make signoff``).
      - constraints of each mode, resolved
      - constraints of each mode, resolved
 
-Release 1.2 changes only the inside of the slice, so the pins, shapes and
-modes seen by the chip stay as they were:
+Release 1.3 lays out both levels again, so every view is new. Against
+Release 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.2 against Release 1.1
+     - Release 1.3 against Release 1.2
    * - Slice GDS, netlist and parasitics
-     - new: 13 cells of the ECO, 49 nets routed again
+     - new layout with the merged RTL, 440 spares and 140 tie cells
    * - Slice LEF
-     - the same file (pins, obstructions and the M6 bands unchanged)
-   * - Slice Liberty
-     - written again from the ECO slice, with the same pins and arcs; the
-       table values that were compared moved by hundredths of a picosecond
-       (one table of the SS view from 84.78 to 84.81 ps, for example)
-   * - Slice resolved SDC of each mode
+     - same outline, edges, pin order and M6 bands; the pin placer moved
+       pins along their edges with the new placement
+   * - Top GDS, netlist and parasitics
+     - new layout with 662 spares and 210 tie cells, around the new slices
+   * - Top LEF
+     - same outline and pin layers; the stream pins moved within their
+       ranges (*Pins* above), the other pins kept their places
+   * - Liberty views of both levels
+     - written again, with the same pins and arcs and new table values
+   * - Resolved SDC of each mode
      - written again, from the same constraints
-   * - Top GDS
-     - new: the ECO slice merged into the same top layout
-   * - Top LEF and netlist
-     - the same (the top's DEF equals Release 1.1's byte for byte)
-   * - Top Liberty and parasitics, resolved SDC
-     - written again, the Liberty from the ECO slice's models
+   * - Spare-cell map
+     - new (*Spare-cell map*)
 
 The Liberty views are written at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
 (0.77 V, 0 C) in func mode, each in a tool session that holds only its own

@@ -111,4 +111,43 @@ on this placement. The top gets no margin, since no top path is near the
 target; its figure with the bound is set by paths with hundreds of
 picoseconds to spare, and the flat figure follows the slice.
 
-The check's own figures on the release layouts are in the release record.
+On the layouts of Release 1.3
+-----------------------------
+
+``make coupling`` on the working build, with the extractions of the whole
+sign-off runs with ``--record`` (the same layouts as the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS, extracted / bound (ps)
+     - Hold FF, extracted / bound (ps)
+     - Release 1.2, setup / hold with the bound (ps)
+   * - slice
+     - +95.9 / +89.8
+     - +10.9 / +7.3
+     - +19.5 / +7.3
+   * - top
+     - +130.1 / +93.1
+     - +11.4 / +6.4
+     - +180.5 / +4.5
+   * - flat
+     - +117.4 / +91.3
+     - +10.9 / +2.3
+     - +100.0 / +4.5
+
+Setup with the bound is above +30 ps at each level and flat, and hold with
+it stays positive. The slice's worst under the bound is now the port path
+``u_ingress.in_credit`` to ``in_credit`` (-6.1 ps from the bound). The top's
+is ``out_tready`` into the egress merge's output clock gate, whose port
+buffer (an HB1xp67 that hold repair chose in both releases) drives 6.2 fF
+and loses 37 ps under the bound: a weak driver on a long net at the top,
+where no capacitance margin applies. It was left, since the top keeps 93 ps
+under the bound; a margin at the top was not tried.
+
+The check first failed on all three levels because the spare gates' open
+outputs have no parasitics, and its guard against a mismatched extraction
+fails above 2% of bare drivers (3.0% flat). The guard now leaves the spare
+outputs out of that count and prints them apart; ``make coupling-bad`` and
+``make flat-timing-bad`` still refuse their spoiled inputs.

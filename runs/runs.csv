@@ -50,3 +50,5 @@ eco_01,foglia_spp,eco_signoff,212.9,0.0,11.5,0,0,4363
 release_03,spp_slice,signoff_release,93.2,0.0,10.8,0,0,2912
 release_03,foglia_spp,signoff_release,212.9,0.0,11.5,0,0,4363
 drc_03,both,drc_draws,,,,,0,
+spares_01,spp_slice,signoff_record,115.3,0.0,10.9,0,0,3015
+spares_01,foglia_spp,signoff_record,131.0,0.0,11.4,0,0,4441

@@ -4,19 +4,19 @@ foglia_spp,bench_events_per_kcycle,1000
 foglia_spp,bench_slice_events_per_kcycle,500
 foglia_spp,bench_workload_from_ns,729
 foglia_spp,bench_workload_to_ns,3229
-foglia_spp,cell_area_um2,4362.55
+foglia_spp,cell_area_um2,4441.14
 foglia_spp,core_area_um2,27606.6
 foglia_spp,die_area_um2,81954.1
 foglia_spp,excepted_endpoints,2852
 foglia_spp,exceptions,10
-foglia_spp,hold_slack_ns,0.01151
+foglia_spp,hold_slack_ns,0.011376
 foglia_spp,max_delays_ns,17.65
 foglia_spp,period_ns,1.25
-foglia_spp,power_mw,96.996
-foglia_spp,setup_slack_ns,0.212911
+foglia_spp,power_mw,97.7456
+foglia_spp,setup_slack_ns,0.131016
 foglia_spp,synth_cells,17001
-foglia_spp,timed_endpoints,53967
-foglia_spp,wire_length_um,486727
+foglia_spp,timed_endpoints,54153
+foglia_spp,wire_length_um,497766
 foglia_spp_eco,bench_cycles,5644
 foglia_spp_eco,bench_events_per_kcycle,1000
 foglia_spp_eco,bench_slice_events_per_kcycle,500
@@ -40,18 +40,18 @@ spp_slice,bench_events_per_kcycle,1000
 spp_slice,bench_slice_events_per_kcycle,500
 spp_slice,bench_workload_from_ns,729
 spp_slice,bench_workload_to_ns,3229
-spp_slice,cell_area_um2,2910.75
+spp_slice,cell_area_um2,3014.63
 spp_slice,core_area_um2,11795.1
 spp_slice,die_area_um2,12282
 spp_slice,excepted_endpoints,0
 spp_slice,exceptions,2
-spp_slice,hold_slack_ns,0.010849
+spp_slice,hold_slack_ns,0.010874
 spp_slice,period_ns,1.25
-spp_slice,power_mw,17.8494
-spp_slice,setup_slack_ns,0.093177
-spp_slice,synth_cells,12706
-spp_slice,timed_endpoints,33600
-spp_slice,wire_length_um,114817
+spp_slice,power_mw,17.9749
+spp_slice,setup_slack_ns,0.115262
+spp_slice,synth_cells,12699
+spp_slice,timed_endpoints,33720
+spp_slice,wire_length_um,118183
 spp_slice_eco,bench_cycles,5644
 spp_slice_eco,bench_events_per_kcycle,1000
 spp_slice_eco,bench_slice_events_per_kcycle,500

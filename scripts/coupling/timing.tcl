@@ -103,9 +103,13 @@ set paths_text ""
 set annotation {}
 foreach state {extracted coupled} files [list $::env(COUPLING_SPEF_BASE) $::env(COUPLING_SPEF_COUPLED)] {
   read_parasitics $files
-  with_output_to_variable text {report_parasitic_annotation}
+  # The spare gates' outputs are open by design and are left out of the count.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set unannotated "none"
-  regexp {Found (\d+) unannotated drivers} $text -> unannotated
+  if {[regexp {Found (\d+) unannotated drivers} $text -> bare_drivers]} {
+    set spare_outputs [regexp -all -line {^\s*(\S+/)?spare_c\d+_\S+/\S+\s*$} $text]
+    set unannotated [expr {$bare_drivers - $spare_outputs}]
+  }
   lappend annotation $unannotated
 
   set paths [find_timing_paths -path_delay $delay -group_path_count $::env(COUPLING_PATHS) \

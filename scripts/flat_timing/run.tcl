@@ -33,9 +33,12 @@ set parasitics_read [clock milliseconds]
 
 # Tie cells and open outputs are all that matching SPEF files leave bare, about
 # 0.5% of the nets. A file that does not match its level leaves that level's
-# nets bare without an error, so more than 2% fails the session.
-with_output_to_variable text {report_parasitic_annotation}
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
+# nets bare without an error, so more than 2% fails the session. The spare
+# gates' outputs are open by design and are counted apart.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+regexp {Found (\d+) unannotated drivers} $text -> bare_drivers
+set spare_outputs [regexp -all -line {^\s*(\S+/)?spare_c\d+_\S+/\S+\s*$} $text]
+set unannotated [expr {$bare_drivers - $spare_outputs}]
 set net_count [llength [get_nets -hierarchical *]]
 
 # Constraints of the mode
@@ -114,7 +117,7 @@ set file [open $report w]
 puts -nonewline $file $paths_text
 close $file
 lappend lines "parasitics top [expr {$top_spef eq "" ? "none" : $top_spef}] slice [expr {$slice_spef eq "" ? "none" : $slice_spef}]"
-lappend lines "unannotated $unannotated of $net_count nets"
+lappend lines "unannotated $unannotated of $net_count nets, and $spare_outputs open spare outputs"
 lappend lines [format "runtime %.1f s link, %.1f s parasitics, %.1f s timing" \
   [expr {($linked - $started) / 1000.0}] \
   [expr {($parasitics_read - $linked) / 1000.0}] \
