@@ -52,3 +52,6 @@ release_03,foglia_spp,signoff_release,212.9,0.0,11.5,0,0,4363
 drc_03,both,drc_draws,,,,,0,
 spares_01,spp_slice,signoff_record,115.3,0.0,10.9,0,0,3015
 spares_01,foglia_spp,signoff_record,131.0,0.0,11.4,0,0,4441
+release_04,spp_slice,signoff_release,115.3,0.0,10.9,0,0,3015
+release_04,foglia_spp,signoff_release,131.0,0.0,11.4,0,0,4441
+drc_04,both,drc_draws,,,,,0,
