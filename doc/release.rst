@@ -521,3 +521,203 @@ Open items
   and the surviving mutants of mutants_02.
 * Not run for this release: ``make model``, further mutant seeds, noise and
   glitch analysis.
+
+Release 1.3
+===========
+
+Release 1.3 is the base for later fixes. It carries Release 1.2's change in
+the RTL, the bench and the reference model, adds spare cells to both levels
+so that the next functional fix can be made in the metal and via layers
+alone, and restores the two margins that Release 1.1 left thin. Both levels
+are laid out again from the merged RTL at the same outline and die. Ports,
+registers, record layouts, latencies and throughput do not change.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - The atomic-length term in the key check, the reference model's rule
+       and the bench run ``atomic_length`` merged; the hand mutants of the
+       term are faults of the slice configuration
+     - Release 1.2 made the change in fill sites of the routed slice, so
+       every mask of the slice changed; the next base carries it in the RTL
+     - ``rtl/slice/spp_slice_completion.sv``, ``model/``, ``tb/``,
+       ``tests/faults/eco_length_*.patch``
+   * - Release 1.2's ECO flow, patches, configurations and the top's
+       byte-for-byte frozen stand-in taken off the main line
+     - They would apply the change a second time; Release 1.2 is rebuilt
+       from its own commit
+     - (removed; kept at cb4978a)
+   * - Spare-cell clusters at both levels (22 spares and seven ties each),
+       created after the first global placement, FIXED, tied and kept by
+       every later step; spare flops on the tree and in the chains
+     - A later functional fix that changes only metal and via layers
+     - ``flow/spp_slice/spares.tcl``, ``flow/*/config.mk``, *Spare cells*
+   * - ``make spare-cells``, its six spoiled cases and the placed-slice
+       check in CI; the floorplan check's window moved by the clusters' area
+     - The spares must be complete, tied, free and within 25 um of every
+       cell, at 2% or more
+     - ``scripts/spares/``, ``mk/spares.mk``, ``scripts/check_floorplan.tcl``
+   * - ``CAP_MARGIN`` 80 in the slice
+     - Weak drivers on long nets lost up to 84 ps under the coupling bound
+     - ``flow/spp_slice/config.mk``
+   * - A BUFx8 behind each clock gate, the trunk cell on each key bank's feed
+       net, and the tree builder's bound at 20 ps in the top
+     - The key table's gated branches ended 20 ps after the mean
+     - ``flow/foglia_spp/post_cts.tcl``, ``flow/foglia_spp/config.mk``
+   * - Tie nets named apart from their cells; the flat and coupling guards
+       count the spares' open outputs apart
+     - A shared name left the tie nets without parasitics, and the open
+       outputs tripped the guards' 2% bound
+     - ``flow/spp_slice/spares.tcl``, ``scripts/flat_timing/run.tcl``,
+       ``scripts/coupling/timing.tcl``
+   * - The review of the spare-cell plan (P1 to P9)
+     - 
+     - ``doc/design_review.rst``
+
+Runs that sign it off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - release_04
+     - From a clean clone of commit 1816b05, beside the locked limits, with
+       an empty build folder and ``HOME``, ``make signoff
+       SIGNOFF_FLAGS=--release`` built both levels from the merged RTL and
+       gave SIGNOFF PASS on ``spp_slice`` (30 passed) and on ``foglia_spp``
+       (31 passed, ``levels`` and ``record`` included); every own check
+       passed, and ``make views`` built and checked the views. The run was
+       made again the same way on a new machine, whose GDS the further DRC
+       draws read, with the same summary lines and figures.
+   * - spares_01
+     - The spare cells: development runs, the check on both final layouts
+       and its spoiled cases, the floorplan window moved.
+   * - skew_01
+     - The cause of the top's skew and the tries that fixed it.
+   * - coupling_03
+     - The population of coupling penalties, the capacitance margin and the
+       coupling check on the layouts of Release 1.3.
+   * - frozen_top_01
+     - The top's frozen check of Release 1.2 against a database and a
+       netlist start.
+   * - drc_04
+     - Further draws of the sampled DRC on Release 1.3's GDS.
+   * - model_01
+     - The protocol models and their mutants (``make model``).
+   * - mutants_03
+     - Mutant draws of seeds 2 and 3 at both levels, against the default
+       draw of the release runs.
+
+Figures
+-------
+
+Release 1.3 against Release 1.2 (release_03, in brackets), from the whole
+sign-off runs with ``--record`` on the working build and the own checks on
+the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Flat
+   * - Setup slack at SS (func)
+     - +115.3 ps (+93.2)
+     - +131.0 ps (+212.9)
+     - +117.4 ps (+140.6)
+   * - Hold slack at FF
+     - +10.9 ps (+10.8)
+     - +11.4 ps (+11.5)
+     - +10.9 ps (+10.9)
+   * - With coupling, setup at SS / hold at FF
+     - +89.8 / +7.3 ps (+19.5 / +7.3)
+     - +93.1 / +6.4 ps (+180.5 / +4.5)
+     - +91.3 / +2.3 ps (+100.0 / +4.5)
+   * - Clock skew at the flops, own report at SS
+     - 22.8 ps (26.7)
+     - 21.6 ps (29.5)
+     - \-
+   * - IR drop at 1.25x peak, worst rail
+     - 0.288% (0.288%)
+     - 1.408% (1.397%)
+     - 1.677% added at ``u_slice_1`` (1.667%)
+   * - Hold cells, area
+     - 1,149, 75.8 um2 (1,183, 77.1)
+     - 727, 52.8 um2 (876, 65.6)
+     - \-
+   * - Spares, share, largest distance to a complete cluster
+     - 440, 2.49%, 18.6 um
+     - 662, 2.40%, 22.5 um
+     - \-
+   * - Cells as placed (synthesis)
+     - 15,918 with 580 spare and tie cells (14,962), 12,699 (12,699)
+     - 23,092 with 872 spare and tie cells (22,092), 17,001 (17,001)
+     - 86,764 in all (81,940)
+   * - Power at the workload
+     - 17.97 mW (17.85)
+     - 97.75 mW with the slices (97.02)
+     - \-
+   * - Mutants caught, all / control
+     - 96.7% / 95% (96.7% / 95%)
+     - 100% / 90% (100% / 90%)
+     - \-
+   * - Faults caught
+     - 8 of 8 (8 of 8)
+     - 5 of 5 (5 of 5)
+     - \-
+
+Three worst slacks fell by more than 10 ps. The top's setup (-81.9 ps) and
+its setup with coupling (-87.4 ps) are now set by port paths: the port
+budgets count from the mean register arrival, which the tighter tree moved
+25 ps later; hold repair put the delay cell of ``in_tdata[126]`` ahead of the
+fork to the dispatcher's decode; and the ``out_tready`` port buffer, an
+HB1xp67, drives 6.2 fF into the spine and loses 37 ps under the coupling
+bound. The flat setup (-23.2 ps) is now set inside the slice, on the PSN
+adder chain into ``u_completion.g_slot[4].psn_q[22]``, where the capacitance
+margin put a BUFx2 (40 ps). Every figure still meets its target.
+
+Open items
+----------
+
+* DRC is checked by the sign-off command on sampled windows. With six
+  further draws at the top and two at the slice on Release 1.3's GDS, 50.8%
+  of the slice's windows and 50.6% of the top's were checked, every draw
+  clean (drc_04); the other windows, 62 of the slice's 126 and 429 of the
+  top's 868, are unchecked, and the SRAMs are checked only as their LEF
+  pins.
+* The metal-only procedure of *Spare cells* has not been rehearsed on the
+  released databases; it rests on the review and the router's notes.
+* Spare flops carry no dont_touch (the tree builder stops on it); FIXED
+  status keeps them in place, and only ``make spare-cells`` would show a
+  resize. None was resized in this release.
+* The top has no capacitance margin. Its worst path under the coupling
+  bound is the ``out_tready`` port buffer, an HB1xp67 that hold repair chose,
+  which loses 37 ps there; the top keeps +93.1 ps.
+* ``+seed`` does not change the bench's stimulus, so ``random`` runs one
+  stream; out-of-order atomics of a wrong length are exercised only there.
+* The open items of Release 1.1 that this release did not address stand:
+  the typical-only SRAM views (timing through the banks, power and IR are
+  estimates), current density unchecked, Liberty views of func mode only,
+  and the surviving mutants of mutants_02.
+* Other mutant draws catch fewer than the default draw that the release
+  runs use (mutants_03): at the slice, seed 2 caught 23 of 30 over all
+  modules (76.7%, bar 85%) and seed 3 26 of 30; at the top, seed 2 26 of 30
+  and seed 3 25 of 30 (83.3%); every control draw met its bar. Most
+  survivors, read in the RTL, change only the cycle on which an output
+  appears, or a field
+  that the stimulus never sets. The release's figures stand as the
+  command's verdict, but the bench needs the better tests that mutants_03
+  lists; none was written in this release.
+* Not run for this release: noise and glitch analysis. ``make model`` was
+  run (model_01): both models pass with the
+  state counts of *Protocol models* and both mutants are caught; the models
+  do not hold the key check, so Release 1.2's change is outside them.
