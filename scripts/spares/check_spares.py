@@ -540,6 +540,8 @@ def main():
     print(f"  without the spares and their ties: {len(placed) - len(spare_cells)}")
     print(f"  spares {len(all_spares)}" + (f" ({len(used)} used by a fix)" if used else "")
           + f", ties {ties}, taps {taps}")
+    for name in sorted(used):
+        print(f"  used by a fix: {SPARE_NAME.match(name).group(1)} {spare_kind(name)} ({name})")
     by_type = {}
     for name in all_spares:
         kind = spare_kind(name)
@@ -563,17 +565,20 @@ def main():
         print(f"  {cluster} {x:8.2f} {y:8.2f} {len(names):3d}  {flops}")
         spare_count = sum(1 for n in names if spare_kind(n) != "tie")
         clocks = sorted({flop_clocks.get(n, "-") for n in names if spare_kind(n).startswith("SDF")})
-        rows.append((cluster, x, y, spare_count, len(names) - spare_count, ", ".join(clocks)))
+        taken = ", ".join(spare_kind(n) for n in sorted(names) if n in used)
+        rows.append((cluster, x, y, spare_count, len(names) - spare_count, ", ".join(clocks), taken))
     if args.map:
         with open(args.map, "w") as out:
             if args.title:
                 out.write(f"{args.title}\n{'-' * len(args.title)}\n\n")
             out.write(".. list-table::\n   :header-rows: 1\n\n")
             out.write("   * - Cluster\n     - Centre x (um)\n     - Centre y (um)\n"
-                      "     - Spares\n     - Ties\n     - Flop clocks\n")
-            for cluster, x, y, spare_count, tie_count, clocks in rows:
+                      "     - Spares\n     - Ties\n     - Flop clocks\n" + ("     - Taken by a fix\n" if used else ""))
+            for cluster, x, y, spare_count, tie_count, clocks, taken in rows:
                 out.write(f"   * - ``{cluster}``\n     - {x:.2f}\n     - {y:.2f}\n"
                           f"     - {spare_count}\n     - {tie_count}\n     - {clocks}\n")
+                if used:
+                    out.write(f"     - {taken or '-'}\n")
             out.write("\n")
 
     if failures:
