@@ -14,6 +14,9 @@ METAL_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(METAL_VARIANT)
 
 .PHONY: metal-start metal-edits metal-route metal-final metal-change
 
+# Release 1.3's final top DEF (release_04). The change starts only from it.
+METAL_START_MD5 := e4ce1b9f5b7c5473222be1254aa8b73b
+
 # A copy of the released top, kept aside for the frozen check and later fixes
 metal-start:
 	rm -rf $(METAL_START)
@@ -22,6 +25,8 @@ metal-start:
 		cp $(METAL_START_DIR)/$$file $(METAL_START)/$$file || exit 1; \
 	done
 	md5sum $(METAL_START)/6_final.def | tee $(METAL_START)/6_final.def.md5
+	grep -q '^$(METAL_START_MD5) ' $(METAL_START)/6_final.def.md5 \
+		|| { echo "metal-start: the top is not Release 1.3's (DEF MD5 $(METAL_START_MD5) expected)"; exit 1; }
 
 metal-edits:
 	mkdir -p $(METAL_WORK) $(METAL_RESULTS)
@@ -109,7 +114,8 @@ metal-masks:
 		--boxes $(METAL_WORK)/gds_boxes.txt | tee $(METAL_WORK)/masks.txt
 
 # The comparisons must refuse spoiled inputs: a cone list without one
-# group, and a changed layout with one new wire moved off its track
+# group, a changed layout with one new wire moved by three tracks, and a GDS
+# with one shape of a standard cell removed
 .PHONY: metal-bad
 metal-bad:
 	mkdir -p $(METAL_WORK)/bad
@@ -124,7 +130,12 @@ metal-bad:
 	! $(PYTHON) scripts/eco/metal_check.py --released $(METAL_WORK)/released --changed $(METAL_WORK)/bad/changed \
 		> $(METAL_WORK)/bad/check.log
 	grep '^FAIL' $(METAL_WORK)/bad/check.log
-	@echo "metal-bad: both spoiled inputs refused"
+	$(KLAYOUT_PYTHON) scripts/eco/spoil_gds.py $(METAL_RESULTS)/6_final.gds $(METAL_WORK)/bad/6_final.gds INVx1_ASAP7_75t_L
+	! $(KLAYOUT_PYTHON) scripts/gds_layers.py $(METAL_START)/6_final.gds $(METAL_WORK)/bad/6_final.gds \
+		> $(METAL_WORK)/bad/masks.log
+	grep '^FAIL cell INVx1_ASAP7_75t_L' $(METAL_WORK)/bad/masks.log
+	rm -f $(METAL_WORK)/bad/6_final.gds
+	@echo "metal-bad: every spoiled input refused"
 
 # Worst setup and hold paths through each taken spare's output
 METAL_THROUGH := spare_c25_AND2x2_0/Y spare_c25_NAND2x1_0/Y spare_c26_OR2x2_0/Y
@@ -137,3 +148,32 @@ metal-paths:
 			METAL_PINS_THROUGH="$(METAL_THROUGH)" > $(METAL_WORK)/paths_$$corner.txt || exit 1; \
 	done
 	grep -h "slack" $(METAL_WORK)/paths_slow.txt $(METAL_WORK)/paths_fast.txt
+
+# Picture of the spine around the change, its nets highlighted (committed
+# as doc/images/foglia_spp_rev1_change.png by this target)
+METAL_PICTURE_AREA ?= 150 160 205 182
+
+.PHONY: metal-picture
+metal-picture:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) SLICE_ABSTRACT_DIR=$(SLICE_VIEWS) \
+		PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_PNG=$(METAL_WORK)/change.png \
+		PICTURE_NETS="$$(awk '/^(cut|stub|whole) /{sub(":", "", $$2); print $$2}' $(METAL_WORK)/plan.txt)" \
+		PICTURE_AREA="$(METAL_PICTURE_AREA)" openroad -gui -no_init flow/foglia_spp/picture_change.tcl \
+		> $(METAL_WORK)/picture.log 2>&1
+	mkdir -p doc/images
+	convert $(METAL_WORK)/change.png -resize 1120x -strip -colors 128 doc/images/foglia_spp_rev1_change.png
+
+# DRC windows that hold the change or lie beside it, and how many of them
+# the sign-off run's draw and further draws on the changed GDS have checked
+METAL_DIE := 302.928 270.54
+METAL_DRC_SEEDS ?=
+
+.PHONY: metal-windows metal-drc-listed
+metal-windows: metal-masks
+	$(PYTHON) scripts/eco/changed_windows.py $(METAL_WORK)/gds_boxes.txt --die $(METAL_DIE) \
+		--out $(METAL_WORK)/drc_windows.txt
+
+metal-drc-listed:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(METAL_SIGNOFF) \
+		$(foreach seed,$(METAL_DRC_SEEDS),$(DRC_WORK)/foglia_spp_eco_seed$(seed)) --die $(METAL_DIE) \
+		--listed $(METAL_WORK)/drc_windows.txt

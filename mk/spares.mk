@@ -35,6 +35,11 @@ spare-cells:
 	$(PYTHON) $(SPARE_CHECK) $(SPARE_TOP_DEF) $(SPARE_TOP_ARGS) || status=1; \
 	exit $$status
 
+# The slice alone, for releases whose top is checked with its taken spares
+.PHONY: spare-cells-slice
+spare-cells-slice:
+	$(PYTHON) $(SPARE_CHECK) $(SPARE_SLICE_DEF) $(SPARE_SLICE_ARGS)
+
 # The placed slice, before its clock tree, so that coverage and share are
 # known ahead of routing
 spare-cells-placed:

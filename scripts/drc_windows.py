@@ -69,6 +69,8 @@ def main():
     parser.add_argument("runs", type=Path, nargs="+", help="sign-off output folders")
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("W", "H"), help="die in um")
     parser.add_argument("--share", type=float, default=50.0, help="percent of windows that must be covered")
+    parser.add_argument("--listed", type=Path,
+                        help="windows that must all be checked, one 'column row' a line; the share is then not asked")
     args = parser.parse_args()
 
     columns = math.ceil(args.die[0] / TILE_UM)
@@ -79,6 +81,20 @@ def main():
         tiles = run_windows(run, columns, rows, args.die)
         union |= tiles
         print(f"{run}: {len(tiles)} windows, {len(union)} of {total} together")
+    if args.listed:
+        listed = set()
+        for line in args.listed.read_text().splitlines():
+            words = line.split("#")[0].split()
+            if words:
+                listed.add((int(words[0]), int(words[1])))
+        if not listed:
+            raise SystemExit(f"{args.listed}: no windows")
+        missing = sorted(listed - union)
+        for column, row in missing:
+            print(f"unchecked: window {column} {row}")
+        verdict = "pass" if not missing else "FAIL"
+        print(f"{verdict}: {len(listed) - len(missing)} of {len(listed)} listed windows checked")
+        sys.exit(0 if verdict == "pass" else 1)
     share = 100.0 * len(union) / total
     verdict = "pass" if share > args.share else "FAIL"
     print(f"{verdict}: {len(union)} of {total} windows checked ({share:.1f}%, more than {args.share:g}% needed)")

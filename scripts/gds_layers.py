@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Layers and instances of the top cell that differ between two GDS files, and where."""
+"""Layers and instances of the top cell that differ between two GDS files, and where.
+
+Every other cell must be equal in both, or the comparison fails.
+"""
 
 import argparse
 import sys
@@ -76,12 +79,35 @@ def main():
                               point.x * old_layout.dbu, point.y * old_layout.dbu))
     for name, (plus, minus) in sorted(changed_cells.items()):
         print(f"instances of {name}: {plus} added, {minus} removed")
+
+    # Every other cell must be the same, shape for shape and instance for instance
+    old_names = {cell.name for cell in old_layout.each_cell()} - {old_top.name}
+    new_names = {cell.name for cell in new_layout.each_cell()} - {new_top.name}
+    other = []
+    for name in sorted(old_names ^ new_names):
+        other.append(f"{name} only in {'the released' if name in old_names else 'the changed'} file")
+    for name in sorted(old_names & new_names):
+        old_cell, new_cell = old_layout.cell(name), new_layout.cell(name)
+        if instances(old_layout, old_cell) != instances(new_layout, new_cell):
+            other.append(f"{name}: instances differ")
+            continue
+        for layer, datatype in sorted(layer_keys):
+            old_index = old_layout.find_layer(layer, datatype)
+            new_index = new_layout.find_layer(layer, datatype)
+            old_region = db.Region(old_cell.shapes(old_index)) if old_index is not None else db.Region()
+            new_region = db.Region(new_cell.shapes(new_index)) if new_index is not None else db.Region()
+            if not (old_region ^ new_region).is_empty():
+                other.append(f"{name}: layer {layer}/{datatype} differs")
+                break
+    for line in other:
+        print(f"FAIL cell {line}")
+    print(f"other cells: {len(old_names & new_names)} compared, {len(other)} differ")
     if args.boxes:
         with open(args.boxes, "w") as out:
             for entry in boxes:
                 out.write("%s %.3f %.3f %.3f %.3f\n" % entry)
     print(f"top cell {old_top.name}: {len(changed_layers)} layers and {len(changed_cells)} instanced cells differ")
-    return 0
+    return 1 if other else 0
 
 
 if __name__ == "__main__":
