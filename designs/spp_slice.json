@@ -56,7 +56,8 @@
       "+test=core_reset",
       "+test=timer",
       "+test=registers",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=fields"
     ]
   },
   "spec": "doc/plan.rst",

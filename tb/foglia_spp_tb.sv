@@ -9,11 +9,17 @@ module foglia_spp_tb;
   localparam real HANDSHAKE_NS = 61.2;
   localparam real TIMESTAMP_AGE_NS = 77.6;
   localparam real TIME_SLACK_NS = 0.01;
+  // The slices leave reset four cycles after rst_n rises and clear one row a
+  // cycle, so the port cannot open before their sweeps have covered 256 rows.
+  localparam int INIT_CYCLES_MIN = 260;
   localparam int INIT_CYCLES_MAX = 262;
   localparam int RESET_ACT_CYCLES = 3;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int DRAIN_CYCLES = 4000;
-  localparam bit [63:0] TIMESTAMP_START = 64'h0000_0007_1000_0000;
+  // Bits 63:48 and 46:8 are set and the low byte carries into bit 47 about
+  // 1 us into a run, so every bit of the register and of the record stamp is
+  // seen at both levels.
+  localparam bit [63:0] TIMESTAMP_START = 64'hFFFF_7FFF_FFFF_FF6A;
   localparam bit [23:0] DOMAIN = 24'h3C5A96;
   localparam bit [13:0] UPPER = 14'h0A5;
   localparam int ATOMIC_CASES = 50;
@@ -141,6 +147,18 @@ module foglia_spp_tb;
   // each was seen at egress on each slice
   case_tag_t      case_tags[bit [41:0]];
   int unsigned    atomic_seen[ATOMIC_CASES][4];
+
+  // Latency probes by pair and record number. A probe is an in-order RECV
+  // whose path through its slice is free, so it must take exactly the
+  // latency measured on the idle block for its slice and acceptance parity.
+  typedef enum int {PROBE_MEASURE, PROBE_CHECK} probe_e;
+  // A probe that meets a release of a parked event in its read slot is
+  // accepted two cycles later, so the cycles in which each slice's records
+  // left are kept.
+  probe_e         probe_tags[bit [41:0]];
+  int             idle_latency[4][2];
+  int unsigned    probes_checked;
+  bit             slice_left[4][int unsigned];
 
   // failures
   function automatic void fail(string message);
@@ -315,8 +333,10 @@ module foglia_spp_tb;
       if (!record_matches(expectation, record))
         fail($sformatf("pair %0d record %h, expected %h (beat accepted in cycle %0d)",
                        pair, record, expectation.prediction.record, expectation.accept_cycle));
-      else
+      else begin
         note_case(pair, record);
+        check_probe(pair, expectation.accept_cycle);
+      end
       return;
     end
     foreach (unordered_q[i]) begin
@@ -416,7 +436,7 @@ module foglia_spp_tb;
             fail($sformatf("out_tvalid high in reset or initialization: %h", out_tdata));
           if (in_tready === 1'b1) begin
             core_in_reset = 1'b0;
-            if (cycle + 1 - reset_rise_cycle > INIT_CYCLES_MAX)
+            if (cycle + 1 - reset_rise_cycle > INIT_CYCLES_MAX || cycle + 1 - reset_rise_cycle < INIT_CYCLES_MIN)
               fail($sformatf("initialization took %0d cycles after rst_n rose", cycle + 1 - reset_rise_cycle));
             if (rst_n !== 1'b1)
               fail("in_tready high while rst_n is low");
@@ -1841,6 +1861,37 @@ module foglia_spp_tb;
     case_tags.delete(key);
   endfunction
 
+  function automatic void check_probe(bit [9:0] pair, int unsigned accept_cycle);
+    bit [41:0] key;
+    int        latency;
+    int        parity;
+    int        expected;
+    key = {pair, 32'(pair_taken[pair] - 1)};
+    if (!probe_tags.exists(key)) begin
+      slice_left[pair[1:0]][cycle] = 1'b1;
+      return;
+    end
+    slice_left[pair[1:0]][cycle] = 1'b1;
+    latency = int'(cycle - accept_cycle);
+    parity = accept_cycle % 2;
+    if (probe_tags[key] == PROBE_MEASURE) begin
+      if (idle_latency[pair[1:0]][parity] < 0)
+        idle_latency[pair[1:0]][parity] = latency;
+      else if (idle_latency[pair[1:0]][parity] != latency)
+        fail($sformatf("slice %0d: idle latency %0d and %0d cycles", pair[1:0], idle_latency[pair[1:0]][parity],
+                       latency));
+    end else begin
+      probes_checked++;
+      expected = idle_latency[pair[1:0]][parity];
+      while (slice_left[pair[1:0]].exists(accept_cycle + expected) && accept_cycle + expected < cycle)
+        expected += 2;
+      if (latency != expected)
+        fail($sformatf("pair %0d record %0d accepted in cycle %0d took %0d cycles, %0d expected", pair,
+                       pair_taken[pair] - 1, accept_cycle, latency, expected));
+    end
+    probe_tags.delete(key);
+  endfunction
+
   task automatic case_recv(bit [9:0] row, bit [9:0] key_index, bit [31:0] length, bit [1:0] opcode, int id,
                            bit [3:0] status, int gap = 0);
     send_case(recv_beat(qpn_of(row), sent_psn[row], memory_key_of(key_index), length, opcode, 1'b1, 1'b0), id,
@@ -1962,6 +2013,246 @@ module foglia_spp_tb;
       fail($sformatf("%0d atomic_length cases not seen", missing));
   endtask
 
+  // Bench run "fields": every field, row and hold-queue entry, the cycle of
+  // records whose path is free, counters past their low bits, and events in
+  // the first cycles after a core reset.
+  localparam bit [9:0] PROBE_KEY = 10'd900;
+  localparam bit [9:0] LENGTH_KEY = 10'd600;
+  localparam bit [7:0] ROW_PATTERNS [4] = '{8'h00, 8'hFF, 8'h55, 8'hAA};
+
+  function automatic bit [9:0] slice_row(bit [7:0] row, int slice);
+    return {row, 2'(slice)};
+  endfunction
+
+  task automatic send_probe(bit [9:0] row, probe_e mode, int gap = 0);
+    probe_tags[{row, 32'(sent_count[row])}] = mode;
+    send_recv(row, PROBE_KEY, gap);
+  endtask
+
+  // Beats of every kind with the bits that the kind leaves undefined set at
+  // random. They must change nothing.
+  function automatic bit [127:0] loose_beat(bit [9:0] row);
+    bit [127:0] beat;
+    bit [23:0]  psn;
+    beat = {$urandom(), $urandom(), $urandom(), $urandom()};
+    psn = sent_psn[row] + 24'($urandom_range(4)) - 24'd2;
+    case ($urandom_range(2))
+      0: beat[127:124] = KIND_ACK;
+      1: beat[127:124] = KIND_DOORBELL;
+      default: begin
+        beat[127:124] = KIND_RECV;
+        beat[75:44] = memory_key_of(PROBE_KEY);
+        beat[31:0] = 32'($urandom_range(4096));
+        beat[33:32] = 2'($urandom_range(2));
+      end
+    endcase
+    beat[123:100] = qpn_of(row);
+    if ($urandom_range(1) == 0)
+      beat[99:76] = psn;
+    return beat;
+  endfunction
+
+  // Every row of every slice is configured with its own upper QPN. The 256
+  // events of each slice then walk the 32 length bits through the four
+  // ingress entries, one event a length just above its key's limit and the
+  // next exactly at it. Faults on most rows leave the rows between them
+  // unmarked. Then one beat of a random kind to every row.
+  task automatic field_cases();
+    bit [31:0] limit;
+    bit [9:0]  row;
+    int        bit_index;
+
+    for (int b = 0; b < 32; b++) begin
+      limit = $urandom() & ~(32'd1 << b);
+      write_key(LENGTH_KEY + 10'(b), key_entry(1'b1, 3'($urandom()), 4'hF, DOMAIN, limit,
+                                               {$urandom(), $urandom()}));
+    end
+    for (int r = 0; r < 1024; r++)
+      configure(10'(r), 24'($urandom()), 8'($urandom_range(1, 255)), 8'($urandom()), STATE_READY, 4'hF,
+                14'($urandom()));
+    for (int i = 0; i < 256; i++) begin
+      bit_index = i / 8;
+      for (int k = 0; k < 4; k++) begin
+        row = slice_row(8'(i), k);
+        limit = key_entries[LENGTH_KEY + 10'(bit_index)][95:64];
+        send(recv_beat(qpn_of(row), sent_psn[row], memory_key_of(LENGTH_KEY + 10'(bit_index)),
+                       (i % 8 < 4) ? limit | (32'd1 << bit_index) : limit, 2'($urandom_range(2)), 1'b1, 1'b0), 0,
+             (i % 8 < 4) ? STATUS_KEY_FAULT : -1);
+        sent_psn[row]++;
+      end
+    end
+    for (int r = 0; r < 1024; r++)
+      send(loose_beat(10'(r)));
+    wait_sent();
+    drain();
+  endtask
+
+  // Bursts of one pair on rows whose bits are all 0, all 1 and alternating
+  // fill every hold-queue entry of each slice. Each parked event must see the
+  // state of the one before it.
+  task automatic entry_cases();
+    bit [9:0] row;
+
+    foreach (ROW_PATTERNS[p])
+      for (int k = 0; k < 4; k++)
+        configure(slice_row(ROW_PATTERNS[p], k), 24'($urandom()), 8'd6, 8'd64);
+    wait_sent();
+    drain();
+    foreach (ROW_PATTERNS[p]) begin
+      for (int k = 0; k < 4; k++) begin
+        row = slice_row(ROW_PATTERNS[p], k);
+        for (int i = 0; i < 18; i++)
+          send_recv(row, PROBE_KEY);
+        if (k % 2 == 1)
+          send(doorbell_beat(qpn_of(row), 24'($urandom()), 8'd1));
+      end
+      wait_sent();
+      drain();
+    end
+  endtask
+
+  // Latency on the idle block, then events whose path is free while another
+  // pair is locked, has a parked event, or once filled every hold-queue
+  // entry. Each scenario runs on one slice at a time, far enough from the
+  // last that all its locks are gone, so that no record waits at egress.
+  task automatic latency_cases();
+    bit [9:0] first_row;
+    bit [9:0] other_row;
+    bit [7:0] base;
+    int       missing;
+
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        configure(slice_row(8'h00 ^ (8'd1 << b), k), 24'($urandom()), 8'd6, 8'd64);
+        configure(slice_row(8'hFF ^ (8'd1 << b), k), 24'($urandom()), 8'd6, 8'd64);
+      end
+      configure(slice_row(8'h3C, k), 24'($urandom()), 8'd6, 8'd64);
+    end
+    wait_sent();
+    drain();
+
+    // idle block, both parities of every slice
+    for (int k = 0; k < 4; k++)
+      for (int gap = 0; gap < 4; gap++) begin
+        send_probe(slice_row(8'h3C, k), PROBE_MEASURE, gap);
+        drain();
+      end
+    missing = 0;
+    foreach (idle_latency[k, parity])
+      if (idle_latency[k][parity] < 0)
+        missing++;
+    if (missing > 0)
+      fail($sformatf("idle latency not measured for %0d slice parities", missing));
+    $display("idle latency by slice and parity %p", idle_latency);
+
+    for (int k = 0; k < 4; k++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        base = (polarity == 0) ? 8'h00 : 8'hFF;
+        first_row = slice_row(base, k);
+        for (int b = 0; b < 8; b++) begin
+          other_row = slice_row(base ^ (8'd1 << b), k);
+
+          // another pair locked, the probe 1 to 5 cycles behind it
+          for (int gap = 1; gap < 6; gap++) begin
+            send_recv(first_row, PROBE_KEY, 16);
+            send_probe(other_row, PROBE_CHECK, gap);
+          end
+
+          // another pair locked with an event parked behind its lock
+          for (int gap = 0; gap < 3; gap++) begin
+            send_recv(first_row, PROBE_KEY, 20);
+            send_recv(first_row, PROBE_KEY);
+            send_probe(other_row, PROBE_CHECK, gap);
+          end
+        end
+      end
+    end
+    wait_sent();
+    drain();
+
+    // A burst of one pair fills the hold queue, and events of other pairs
+    // follow it once the burst has left the input, while the parked events
+    // drain one every six cycles.
+    for (int k = 0; k < 4; k++) begin
+      first_row = slice_row(8'h00, k);
+      for (int round = 0; round < 4; round++) begin
+        send_recv(first_row, PROBE_KEY, 24);
+        for (int i = 0; i < 13; i++)
+          send_recv(first_row, PROBE_KEY);
+        for (int b = 0; b < 8; b++)
+          send_probe(slice_row(8'd1 << b, k), PROBE_CHECK, (b == 0) ? 12 + round : 5 + (round + b) % 4);
+        wait_sent();
+      end
+    end
+    wait_sent();
+    drain();
+
+    // Every entry last held one of the row patterns. Those rows and a fresh
+    // one pass as on the idle block.
+    for (int k = 0; k < 4; k++)
+      for (int gap = 0; gap < 4; gap++) begin
+        foreach (ROW_PATTERNS[p])
+          send_probe(slice_row(ROW_PATTERNS[p], k), PROBE_CHECK, 16 + gap);
+        send_probe(slice_row(8'h3C, k), PROBE_CHECK, 16 + gap);
+      end
+    wait_sent();
+    drain();
+    $display("latency probes checked: %0d", probes_checked);
+  endtask
+
+  // ERRORS past bit 8 and EVENTS past bit 11. Bit 23 of either would need
+  // 2^23 beats, which no run of the bench can send.
+  task automatic counter_cases();
+    for (int i = 0; i < 272; i++)
+      send({4'h8 + 4'($urandom_range(7)), $urandom(), $urandom(), $urandom(), 28'($urandom())}, 0,
+           ERROR_UNKNOWN_KIND);
+    send(reg_read_beat(REG_ERRORS), 0, 0);
+    send(reg_read_beat(REG_EVENTS), 0, 0);
+    send(reg_read_beat(REG_KEY_WRITES), 0, 0);
+    wait_sent();
+    drain();
+  endtask
+
+  // The rows that the clearing sweep reaches last, configured before a core
+  // reset and used in the first cycles after it
+  task automatic sweep_cases();
+    bit [9:0] row;
+
+    for (int k = 0; k < 4; k++) begin
+      configure(slice_row(8'hFF, k), 24'($urandom()), 8'd6, 8'd64);
+      configure(slice_row(8'hFE, k), 24'($urandom()), 8'd6, 8'd64);
+    end
+    wait_sent();
+    drain();
+    core_reset(6);
+    for (int k = 0; k < 4; k++)
+      send(doorbell_beat(qpn_of(slice_row(8'hFF, k)), 24'($urandom()), 8'd1), 0, STATUS_QPN_MISMATCH);
+    for (int k = 0; k < 4; k++) begin
+      row = slice_row(8'hFE, k);
+      send(ack_beat({14'h0, row}, 24'($urandom()), 8'd1, 1'b0), 0, STATUS_NOT_READY);
+      configure(row, 24'($urandom()), 8'd6, 8'd64);
+      send(doorbell_beat(qpn_of(row), 24'h0, 8'd2), 0, STATUS_GRANTED);
+    end
+    for (int k = 0; k < 4; k++)
+      configure(slice_row(8'hFF, k), 24'($urandom()), 8'd6, 8'd64);
+    write_random_key(PROBE_KEY);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 3; i++)
+        send_recv(slice_row(8'hFF, k), PROBE_KEY);
+    send(reg_read_beat(REG_EVENTS), 0, 0);
+    wait_sent();
+    drain();
+  endtask
+
+  task automatic test_fields();
+    write_random_key(PROBE_KEY);
+    field_cases();
+    entry_cases();
+    latency_cases();
+    counter_cases();
+    sweep_cases();
+  endtask
+
   // test selection
   bit test_started = 1'b0;
 
@@ -1980,9 +2271,12 @@ module foglia_spp_tb;
       sent_count[i] = 0;
       key_entries[i] = '0;
     end
+    foreach (idle_latency[k, parity])
+      idle_latency[k][parity] = -1;
+    probes_checked = 0;
 
     start_up();
-    if (!(test_name inside {"workload", "collisions", "psn_window", "backlog", "key_order", "qpn_fault", "core_reset", "timer", "registers", "random", "atomic_length"}))
+    if (!(test_name inside {"workload", "collisions", "psn_window", "backlog", "key_order", "qpn_fault", "core_reset", "timer", "registers", "random", "atomic_length", "fields"}))
       fail($sformatf("no test named %s", test_name));
     test_started = 1'b1;
   end
@@ -2085,6 +2379,15 @@ module foglia_spp_tb;
     wait (test_started);
     if (test_name == "atomic_length") begin
       test_atomic_length();
+      drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fields") begin
+      test_fields();
       drain();
       finish_bench();
     end
