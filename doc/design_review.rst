@@ -387,3 +387,101 @@ changed before the first build of the release.
        scan enable.
      - ``make spare-cells-bad`` (design tie or overloaded tie, a spare left
        PLACED).
+
+Review of the Release 1.4 metal-only change
+-------------------------------------------
+
+The plan of Release 1.4's metal-only change (*Release 1.4 change: a
+metal-only fix of the register unit*) was reviewed with the specification
+and the plan only, after the first route of the change and before its
+sign-off. The reviewer read the built data of that route and ran small
+read-only scripts of its own over the DEFs and netlists. It worked the
+specification's cases (a first half over an empty, an equal-index and an
+other-index staging register, second halves that hit, miss and find an
+empty register, reads of ``ID`` and ``ERRORS``, a first half during core
+reset) through one cycle of both netlists and found the changed netlist
+right in each. It found that exactly the eleven planned nets differ, that no
+held net or cell moved, that no route crosses a key bank and that the other
+spares on the cut tie nets stay tied, and it reported the eight faults
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An M4 wire of ``eco_read_bit0`` ran 24 nm from the scratch register's
+       gated clock trunk (``clknet_0__09251_``, rule ``CTS_NDR_0`` with
+       48 nm spacing on M4) for 1.27 um. The scratch session's special
+       wires carry no rule, and the comparison read only the violation
+       report, while the router had warned (DRT-9801).
+     - high
+     - Held clock shapes are widened by the rule's extra spacing in the
+       scratch session, and the comparison fails when the change adds a
+       place of metal inside a rule's spacing. The change was routed again.
+     - ``make metal-final`` (0 places released and changed);
+       ``make metal-bad`` (a route without the widening is refused).
+   * - M2
+     - The top's Release 1.4 configuration still named Release 1.3's layout
+       and synthesis and had no ``[frozen]`` table, and the plan left
+       ``ports``, ``pins``, ``outline`` and ``clock_tree`` out of it.
+     - medium
+     - ``[files]`` name the ``rev1`` layout and the patched RTL's synthesis,
+       and ``[frozen]`` keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree`` with the held layers.
+     - The sign-off command's ``frozen``, ``equiv`` and ``rtl`` checks on
+       ``signoff/foglia_spp_eco.toml``.
+   * - M3
+     - The changed database is read from DEF, which carries no dont_touch,
+       so the spares, ties, tie nets and the clock trunk lost theirs, and a
+       later fix or repair could resize or remove them.
+     - medium
+     - The released database's 1,034 dont_touch settings are written out
+       before the edits and set again on the changed one.
+     - ``make metal-final`` (the final database against the list).
+   * - M4
+     - The comparison of the changed netlist with the new synthesis, the
+       branch for an expected group that does not change, and the rule
+       comparison on anything but an open had never been seen to fail.
+     - medium
+     - Spoilers for each: a netlist with a spare on an inverted input, a
+       cone list with a group that does not change, and the route without
+       widened clock shapes.
+     - ``make metal-bad``.
+   * - M5
+     - No sequence of the specification had been run on the changed
+       netlist; the cone comparison covers one cycle in functional mode,
+       and its vectors never reach ``ERRORS`` bits 12 to 31.
+     - medium
+     - The sign-off command's ``gatesim`` runs every bench run, the new
+       directed run among them, on the changed layout's netlist, and
+       ``equiv`` proves the whole counter.
+     - The whole sign-off run of the top's Release 1.4 configuration. A
+       gate-level run of the new cases on Release 1.3's netlist, to see
+       them fail there, was not made; they fail on Release 1.3's RTL
+       (``make eco-cases-on-release-1-3``).
+   * - M6
+     - The timing report of the new paths covers func mode, setup at SS and
+       hold at FF only.
+     - low
+     - The sign-off command times every mode at every corner on the
+       changed top; the report is kept as a quick look.
+     - The whole sign-off run of the top's Release 1.4 configuration.
+   * - M7
+     - The scratch route's violations were not mentioned, and would hide
+       one of a new wire.
+     - low
+     - The plan explains them, and the comparison fails on any that
+       involves a routed net.
+     - ``make metal-final``.
+   * - M8
+     - Figures of the plan were off: 10 points where the run gives 9, four
+       groups shown of six, the clusters' centres, "16 um" for one of the
+       two cut cells, and a run without a record.
+     - low
+     - Corrected, and the run is recorded as metal_01.
+     - The plan.

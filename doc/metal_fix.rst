@@ -41,8 +41,9 @@ final netlist of the top (``6_final.v`` of the hold-ECO variant) on the same
 131,072 random vectors of every register, port and macro output, and
 compares each register input, clock-gate enable, macro and block input and
 output port. Registers match by name; gates and nets do not. The points that
-differ, 28 of 10,097 compared, fall into the groups that the RTL change
-predicts, listed in ``flow/foglia_spp/metal_cones.txt``:
+differ, 28 of 10,097 compared, fall into the six groups that the RTL change
+predicts, listed in ``flow/foglia_spp/metal_cones.txt`` and here in four
+rows:
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ predicts, listed in ``flow/foglia_spp/metal_cones.txt``:
      - bits 0 to 11 reached by the vectors
      - ``ERRORS`` counts the new record
    * - ``u_egress_merge.u_record_buffer`` count, write pointer, entry gates
-     - 10
+     - 9
      - a first half over a valid staging register now writes a record
    * - ``u_dispatcher.record_credit``
      - 3
@@ -117,10 +118,10 @@ buffer) and the credit return to the dispatcher.
      - ``_16511_``, ``_16561_``
      - ``eco_read_bit0``, ``_25403_/A1``
 
-Cluster ``c25`` (centre 163.4, 166.1 um) lies 16 um from the cells of the
-first cut, on the same side of key bank 2 (x = 166.4 to 183.2 um), and
-``c26`` (196.5, 166.1 um) 4 to 12 um from those of the second, between
-banks 2 and 3. No route crosses a bank, a slice or a reserved band, and no
+Cluster ``c25`` (centre 162.94, 165.91 um in *Spare-cell map*) lies 16 to
+19 um (Manhattan) from the cells of the first cut, on the same side of key
+bank 2 (x = 166.4 to 183.2 um), and ``c26`` (196.56, 166.19 um) 4 to 12 um
+from those of the second, between banks 2 and 3. No route crosses a bank, a slice or a reserved band, and no
 spare flop is taken.
 
 Nets and wiring
@@ -160,9 +161,25 @@ would lose any wiring. The new wiring is routed in a scratch session
 each changed net, becomes a special net there, shape for shape, so that the
 routers hold it and move nothing of it. A stub net holds only the new pin and
 the nearest kept pin, with the kept wiring within 0.2 um of that pin lifted
-out so that the router can reach it. The new wiring is limited to M2 to M4
-and then spliced into the patched DEF beside the kept wiring
-(``metal_routes.py splice``). Stubs and new nets add 98 um of wire.
+out so that the router can reach it. A special wire carries no non-default
+rule, so the held shapes of every clock net with the tree's rule
+(``CTS_NDR_0``, twice the spacing) are drawn wider there by the rule's extra
+spacing, and new wires keep the rule's distance from them. The new wiring is
+limited to M2 to M4 and then spliced into the patched DEF beside the kept
+wiring (``metal_routes.py splice``). Stubs and new nets add 97.7 um of wire.
+
+The router's check in the scratch session reports many violations, all
+between held shapes: a kept wire that now stands as a net of another name
+over its own pins (shorts and minimum areas at those pins) and the widened
+clock shapes against their neighbours. They are artefacts of the session,
+and ``make metal-final`` fails on any of them that involves a routed net.
+
+The changed database is read from the spliced DEF, so it holds what a DEF
+holds: the released database's 528,458 route guides and its rule markers are
+not carried over, and the router makes them again if it runs. Its 1,034
+dont_touch settings (spares, ties, tie nets and the clock trunk's cells) are
+written out from the released database first and set again, and
+``make metal-final`` checks the final database against that list.
 
 Masks
 -----
@@ -178,15 +195,22 @@ Timing and rules
 ----------------
 
 The new paths are short, and the spares drive one load each, so no spare
-buffer is needed. On the changed top with its own extraction
+buffer is needed. On the changed top with its own extraction, in func mode
 (``make metal-paths``), the worst setup paths through the three spares end
 at ``u_registers.error_count[25]`` with +530 ps and +548 ps and at a record
-buffer entry's bit 0 with +415 ps at SS; the worst hold paths end at
+buffer entry's bit 0 with +418 ps at SS; the worst hold paths end at
 ``u_dispatcher.record_credit[0]`` with +123 ps and at a record buffer entry
-with +96 ps at FF. ``make metal-final`` checks the wiring (opens, dead
-ends) and the router's design rules in the area of the change, 53 x 18 um
-around every pin of a changed net, on the released and the changed layout:
-no wiring fault and no violation in either.
+with +95 ps at FF. ``make metal-final`` checks the wiring (opens, dead
+ends), the router's design rules and the places where metal lies inside a
+non-default rule's spacing, in the area of the change (53 x 18 um around
+every pin of a changed net), on the released and the changed layout: no
+wiring fault, no violation and no such place in either. The first route of
+the change, before the clock shapes were widened, put an M4 wire of
+``eco_read_bit0`` 24 nm from the scratch register's gated clock trunk
+(``clknet_0__09251_``) for 1.27 um, half the rule's spacing; the router
+warned of it and the violation count did not show it, so the comparison now
+counts those places too. The sign-off command's timing group times every
+mode at every corner on the changed top.
 
 What is checked
 ---------------
@@ -197,9 +221,16 @@ What is checked
   spare stays tied with its output open.
 * ``make metal-masks``: layers and via cells of the top cell that differ
   between the two GDS files.
-* The sign-off command on ``signoff/foglia_spp_eco.toml``: ``frozen`` at
-  ``base_layers`` with the held layers against Release 1.3's DEF, and
-  ``equiv`` of the changed layout against the patched RTL's synthesis.
+* The sign-off command on ``signoff/foglia_spp_eco.toml``: ``frozen``
+  against Release 1.3's DEF, keeping ``base_layers``, ``ports``, ``pins``,
+  ``pin_order``, ``outline`` and ``clock_tree`` and the held layers, with
+  goals of no cell added, removed, resized or moved and at most the eleven
+  nets of this plan rerouted; ``equiv`` and ``rtl`` of the changed layout
+  against the patched RTL and its synthesis; ``gatesim``, the bench on the
+  changed layout's netlist.
 * ``make metal-bad``: the cone comparison refuses a list without one group,
-  and the rule comparison refuses a layout with one new wire moved by three
-  tracks.
+  a list with a group that does not change, and a changed netlist whose
+  NAND2 spare reads ``stage_valid`` inverted; the rule comparison refuses a
+  layout with one new wire moved by three tracks and one routed without the
+  widened clock shapes; the GDS comparison refuses a file with one shape of a
+  standard cell removed.

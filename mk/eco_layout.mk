@@ -11,6 +11,7 @@ METAL_CHANGES = $(PROJECT_ROOT)/flow/foglia_spp/metal_changes.tcl
 # Layers of the new wiring
 METAL_LAYERS ?= M2-M4
 METAL_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(METAL_VARIANT)
+METAL_LOGS = $(TOP_WORK)/logs/asap7/foglia_spp/$(METAL_VARIANT)
 
 .PHONY: metal-start metal-edits metal-route metal-final metal-change
 
@@ -32,7 +33,8 @@ metal-edits:
 	mkdir -p $(METAL_WORK) $(METAL_RESULTS)
 	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/metal_edits.tcl RUN_LOG_NAME_STEM=6_0_metal_edits \
 		METAL_IN=$(METAL_START)/6_final.odb METAL_CHANGES=$(METAL_CHANGES) \
-		METAL_PINS=$(METAL_WORK)/pins.txt METAL_PATCHED_DEF=$(METAL_WORK)/patched.def
+		METAL_PINS=$(METAL_WORK)/pins.txt METAL_PATCHED_DEF=$(METAL_WORK)/patched.def \
+		METAL_DONT_TOUCH=$(METAL_WORK)/dont_touch.txt
 	$(PYTHON) scripts/eco/metal_routes.py scratch --patched $(METAL_WORK)/patched.def --pins $(METAL_WORK)/pins.txt \
 		--scratch-def $(METAL_WORK)/scratch.def --plan $(METAL_WORK)/plan.json --route-list $(METAL_WORK)/route.txt \
 		| tee $(METAL_WORK)/plan.txt
@@ -56,12 +58,16 @@ metal-final:
 	rm -f $(METAL_RESULTS)/6_*
 	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/metal_final.tcl RUN_LOG_NAME_STEM=6_0_metal_check_changed $(METAL_WIRING) \
 		METAL_CHECK_DEF=$(METAL_WORK)/final.def METAL_PINS=$(METAL_WORK)/pins.txt \
-		METAL_CHECK_PREFIX=$(METAL_WORK)/changed METAL_OUT_ODB=$(METAL_RESULTS)/6_1_fill.odb
+		METAL_CHECK_PREFIX=$(METAL_WORK)/changed METAL_OUT_ODB=$(METAL_RESULTS)/6_1_fill.odb \
+		METAL_DONT_TOUCH=$(METAL_WORK)/dont_touch.txt
 	$(PYTHON) scripts/eco/metal_check.py --released $(METAL_WORK)/released --changed $(METAL_WORK)/changed \
-		| tee $(METAL_WORK)/check.txt
+		--released-log $(METAL_LOGS)/6_0_metal_check_released.log --changed-log $(METAL_LOGS)/6_0_metal_check_changed.log \
+		--scratch $(METAL_WORK)/scratch_drc.rpt --routed $(METAL_WORK)/route.txt | tee $(METAL_WORK)/check.txt
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_FLOW) do-6_report do-gds
+	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/metal_dont_touch.tcl RUN_LOG_NAME_STEM=6_0_metal_dont_touch \
+		METAL_ODB=$(METAL_RESULTS)/6_final.odb METAL_DONT_TOUCH=$(METAL_WORK)/dont_touch.txt
 
 # Synthesis of the patched top, the netlist that the change's equivalence
 # check proves the changed layout against, and the comparison of its cones
@@ -85,9 +91,8 @@ metal-cones:
 	mkdir -p $(METAL_WORK)
 	$(METAL_CONES) --released $(METAL_START)/6_final.v --new $(METAL_SYNTH_DIR)/synth.v \
 		--expect flow/foglia_spp/metal_cones.txt | tee $(METAL_WORK)/cones_released.txt
-	$(METAL_CONES) --released $(METAL_RESULTS)/6_final.v --new $(METAL_SYNTH_DIR)/synth.v \
+	$(METAL_CONES) --released $(METAL_RESULTS)/6_final.v --new $(METAL_SYNTH_DIR)/synth.v --equal \
 		| tee $(METAL_WORK)/cones_changed.txt
-	grep -q '^points that differ: 0$$' $(METAL_WORK)/cones_changed.txt
 
 # Spares of the changed top: only those that the change names are taken,
 # each keeps cell and place, and every other spare stays tied and open
@@ -113,8 +118,10 @@ metal-masks:
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(METAL_START)/6_final.gds $(METAL_RESULTS)/6_final.gds \
 		--boxes $(METAL_WORK)/gds_boxes.txt | tee $(METAL_WORK)/masks.txt
 
-# The comparisons must refuse spoiled inputs: a cone list without one
-# group, a changed layout with one new wire moved by three tracks, and a GDS
+# The comparisons must refuse spoiled inputs: a cone list without one group
+# and one with a group that does not change, a changed netlist whose NAND2
+# spare reads stage_valid inverted, a changed layout with one new wire moved
+# by three tracks, one routed without the clock rule's spacing, and a GDS
 # with one shape of a standard cell removed
 .PHONY: metal-bad
 metal-bad:
@@ -128,8 +135,30 @@ metal-bad:
 		METAL_CHECK_DEF=$(METAL_WORK)/bad/final.def METAL_PINS=$(METAL_WORK)/pins.txt \
 		METAL_CHECK_PREFIX=$(METAL_WORK)/bad/changed
 	! $(PYTHON) scripts/eco/metal_check.py --released $(METAL_WORK)/released --changed $(METAL_WORK)/bad/changed \
+		--released-log $(METAL_LOGS)/6_0_metal_check_released.log --changed-log $(METAL_LOGS)/6_0_metal_check_bad.log \
 		> $(METAL_WORK)/bad/check.log
 	grep '^FAIL' $(METAL_WORK)/bad/check.log
+	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route_bad \
+		METAL_SCRATCH_DEF=$(METAL_WORK)/scratch.def METAL_ROUTE_LIST=$(METAL_WORK)/route.txt \
+		METAL_LAYERS=$(METAL_LAYERS) METAL_DRC_REPORT=$(METAL_WORK)/bad/scratch_drc.rpt \
+		METAL_ROUTED_DEF=$(METAL_WORK)/bad/scratch_routed.def METAL_NDR_WIDEN=0
+	$(PYTHON) scripts/eco/metal_routes.py splice --patched $(METAL_WORK)/patched.def \
+		--routed $(METAL_WORK)/bad/scratch_routed.def --plan $(METAL_WORK)/plan.json --final-def $(METAL_WORK)/bad/final_ndr.def
+	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/metal_final.tcl RUN_LOG_NAME_STEM=6_0_metal_check_ndr $(METAL_WIRING) \
+		METAL_CHECK_DEF=$(METAL_WORK)/bad/final_ndr.def METAL_PINS=$(METAL_WORK)/pins.txt \
+		METAL_CHECK_PREFIX=$(METAL_WORK)/bad/ndr
+	! $(PYTHON) scripts/eco/metal_check.py --released $(METAL_WORK)/released --changed $(METAL_WORK)/bad/ndr \
+		--released-log $(METAL_LOGS)/6_0_metal_check_released.log --changed-log $(METAL_LOGS)/6_0_metal_check_ndr.log \
+		> $(METAL_WORK)/bad/ndr.log
+	grep '^FAIL the change puts metal inside' $(METAL_WORK)/bad/ndr.log
+	{ cat flow/foglia_spp/metal_cones.txt; echo 'u_registers.key_write_count*'; } > $(METAL_WORK)/bad/cones_extra.txt
+	! $(METAL_CONES) --released $(METAL_START)/6_final.v --new $(METAL_SYNTH_DIR)/synth.v \
+		--expect $(METAL_WORK)/bad/cones_extra.txt > $(METAL_WORK)/bad/cones_extra.log
+	grep -q '^FAIL expected to differ, equal: u_registers.key_write_count' $(METAL_WORK)/bad/cones_extra.log
+	$(PYTHON) scripts/eco/spoil_pin.py $(METAL_RESULTS)/6_final.v spare_c25_NAND2x1_0 A _08060_ > $(METAL_WORK)/bad/6_final.v
+	! $(METAL_CONES) --released $(METAL_WORK)/bad/6_final.v --new $(METAL_SYNTH_DIR)/synth.v --equal \
+		> $(METAL_WORK)/bad/cones_wrong.log
+	grep -q '^FAIL [1-9][0-9]* points differ where none may' $(METAL_WORK)/bad/cones_wrong.log
 	$(KLAYOUT_PYTHON) scripts/eco/spoil_gds.py $(METAL_RESULTS)/6_final.gds $(METAL_WORK)/bad/6_final.gds INVx1_ASAP7_75t_L
 	! $(KLAYOUT_PYTHON) scripts/gds_layers.py $(METAL_START)/6_final.gds $(METAL_WORK)/bad/6_final.gds \
 		> $(METAL_WORK)/bad/masks.log

@@ -5,6 +5,21 @@ read_db $::env(METAL_IN)
 set block [ord::get_db_block]
 source $::env(METAL_CHANGES)
 
+# dont_touch of the released database, which a DEF does not carry; the
+# changed database gets it back
+set out [open $::env(METAL_DONT_TOUCH) w]
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    puts $out "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    puts $out "net [$net getName]"
+  }
+}
+close $out
+
 # Pins that each touched net keeps, loses and gains
 set touched {}
 set lost {}

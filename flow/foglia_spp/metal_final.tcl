@@ -37,6 +37,22 @@ puts $out "area $box"
 puts $out "wiring faults $wiring"
 close $out
 
+# The changed database takes the released one's dont_touch back, spares,
+# ties, tie nets and clock trunk alike
 if { [info exists ::env(METAL_OUT_ODB)] } {
+  set block [ord::get_db_block]
+  set restored 0
+  set file [open $::env(METAL_DONT_TOUCH)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line kind name
+    set object [expr { $kind == "inst" ? [$block findInst $name] : [$block findNet $name] }]
+    if { $object == "NULL" } {
+      error "metal final: dont_touch $kind $name is not in the changed layout"
+    }
+    $object setDoNotTouch 1
+    incr restored
+  }
+  close $file
+  puts "metal final: dont_touch set again on $restored instances and nets"
   write_db $::env(METAL_OUT_ODB)
 }

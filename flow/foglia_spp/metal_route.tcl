@@ -17,8 +17,26 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# Held wiring as special wires, shape for shape
+# Held wiring as special wires, shape for shape. A special wire keeps no
+# non-default rule, so a clock net's shapes are drawn wider by the rule's
+# extra spacing here, and new wires keep the rule's distance from them.
+proc ndr_extra { net layer } {
+  if { [info exists ::env(METAL_NDR_WIDEN)] && !$::env(METAL_NDR_WIDEN) } {
+    return 0
+  }
+  set rule [$net getNonDefaultRule]
+  if { $rule == "NULL" } {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if { $layer_rule == "NULL" } {
+    return 0
+  }
+  return [expr { max(0, [$layer_rule getSpacing] - [$layer getSpacing]) }]
+}
+
 set held 0
+set widened 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -36,16 +54,30 @@ foreach net [$block getNets] {
       set box [$shape getBox]
       set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
       set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+      set via [$shape getTechVia]
+      odb::dbSBox_create $swire $via $x $y NONE
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        set extra [ndr_extra $net $layer]
+        if { $extra > 0 } {
+          odb::dbSBox_create $swire $layer [expr { $x - $extra }] [expr { $y - $extra }] \
+            [expr { $x + $extra }] [expr { $y + $extra }] NONE
+        }
+      }
     } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set extra [ndr_extra $net $layer]
+      odb::dbSBox_create $swire $layer [expr { [$shape xMin] - $extra }] [expr { [$shape yMin] - $extra }] \
+        [expr { [$shape xMax] + $extra }] [expr { [$shape yMax] + $extra }] NONE
+      if { $extra > 0 } {
+        incr widened
+      }
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-puts "metal route: $held nets held, [dict size $route_nets] to route"
+puts "metal route: $held nets held ($widened shapes of non-default rule nets widened), [dict size $route_nets] to route"
 
 foreach name [dict keys $route_nets] {
   set net [$block findNet $name]

@@ -266,6 +266,7 @@ def main():
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--loads", action="append", default=[], help="net of the released netlist whose loads are listed")
     parser.add_argument("--expect", help="file of the groups of points that must differ, one pattern a line")
+    parser.add_argument("--equal", action="store_true", help="no point may differ")
     args = parser.parse_args()
 
     try:
@@ -310,6 +311,11 @@ def main():
     if only_old or only_new:
         print("FAIL the two netlists do not have the same comparison points")
         return 1
+    if args.equal:
+        if differ:
+            print(f"FAIL {len(differ)} points differ where none may")
+            return 1
+        print("PASS no point differs")
     if args.expect:
         patterns = [line.split("#")[0].strip() for line in open(args.expect)]
         patterns = [pattern for pattern in patterns if pattern]

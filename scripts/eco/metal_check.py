@@ -22,25 +22,64 @@ def read_summary(prefix):
 
 
 def read_violations(prefix):
-    text = open(f"{prefix}_drc.rpt").read()
+    text = open(prefix if prefix.endswith(".rpt") else f"{prefix}_drc.rpt").read()
     found = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?) on Layer (\S+)", text)
     if text.count("violation type:") != len(found):
         raise ValueError(f"{prefix}_drc.rpt: {text.count('violation type:')} violations, {len(found)} read")
     return [(kind, " ".join(sorted(sources.split())), box, layer) for kind, sources, box, layer in found]
 
 
+NDR_WARNING = re.compile(r"DRT-9801\] Metal lies inside the spacing of a non-default rule at (\d+) place")
+
+
+def ndr_places(path):
+    """Places where metal lies inside a non-default rule's spacing, from a check's log."""
+    text = open(path).read()
+    if "drt::check_drc" not in text and "check_drc" not in text:
+        raise ValueError(f"{path}: no rule check in the log")
+    return sum(int(count) for count in NDR_WARNING.findall(text))
+
+
+def scratch_faults(report, routed):
+    """Violations of the scratch session that involve a routed net."""
+    faults = []
+    for kind, sources, box, layer in read_violations(report):
+        nets = {source[4:] for source in sources.split() if source.startswith("net:")}
+        if nets & routed:
+            faults.append(f"{kind} on {layer} at {box} ({sources})")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="prefix of the released layout's check files")
     parser.add_argument("--changed", required=True, help="prefix of the changed layout's check files")
+    parser.add_argument("--released-log", required=True, help="log of the released layout's check")
+    parser.add_argument("--changed-log", required=True, help="log of the changed layout's check")
+    parser.add_argument("--scratch", help="prefix of the scratch session's rule report (PREFIX_drc.rpt)")
+    parser.add_argument("--routed", help="file of the nets routed in the scratch session")
     args = parser.parse_args()
     try:
         released, changed = read_summary(args.released), read_summary(args.changed)
         old, new = read_violations(args.released), read_violations(args.changed)
+        old_ndr, new_ndr = ndr_places(args.released_log), ndr_places(args.changed_log)
+        scratch = []
+        if args.scratch:
+            routed = {line.strip() for line in open(args.routed) if line.strip()}
+            scratch = scratch_faults(args.scratch, routed)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
     failed = False
+    print(f"metal inside a non-default rule's spacing: released {old_ndr}, changed {new_ndr} places")
+    if new_ndr > old_ndr:
+        print("FAIL the change puts metal inside a non-default rule's spacing")
+        failed = True
+    if args.scratch:
+        print(f"scratch session: {len(scratch)} violations on the routed nets")
+        for fault in scratch:
+            print(f"FAIL scratch violation of a routed net: {fault}")
+            failed = True
     if released["area"] != changed["area"]:
         print(f"FAIL the two checks cover other areas: {released['area']} and {changed['area']}")
         failed = True
