@@ -187,8 +187,9 @@ that differ only above bit 9 therefore never share state by accident.
 Result records
 --------------
 
-Every event produces exactly one record, except register writes and key-table
-writes that succeed. Records share one layout.
+Every event produces exactly one record, except register writes that succeed
+and key-table halves that are not orphaned (see `Key table`_). Records share
+one layout.
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +484,54 @@ number, bits [109:100] the key index, and bits [63:0] the data: the first half
 (0) carries entry bits [63:0] and the second half (1) entry bits [127:64]. The
 first half is held in a staging register and sets its valid bit. The second
 half commits the entry if the staging register is valid and holds the same
-index, and then clears the valid bit. A second half that finds the staging
-register empty or holding another index is dropped and produces an ``ERROR``
-record with code 2, and the staging register is left as it was. A first half
-that finds the staging register valid replaces it. A core reset clears the
-staging register, and the key table is cleared to zero (every entry invalid)
-after every core reset.
+index, and then clears the valid bit. A core reset clears the staging register,
+and the key table is cleared to zero (every entry invalid) after every core
+reset.
+
+Two cases break this sequence, and each produces an ``ERROR`` record with code
+2 (orphan key half): a second half that finds no matching first half, and,
+from Release 1.4, a first half that finds the staging register valid and so
+orphans the half held there. The record carries the beat's own bits like every
+``ERROR`` record, so its bit 123 tells the two cases apart. ``ERRORS`` counts
+these records with the others.
+
+.. list-table:: Key-table halves
+   :header-rows: 1
+
+   * - Half
+     - Staging register
+     - Outcome
+     - Record
+   * - first (0)
+     - empty
+     - held, valid bit set
+     - none
+   * - first (0)
+     - valid, any index
+     - replaces the held half, valid bit stays set
+     - ``ERROR`` code 2 from Release 1.4, none in Releases 1.0 to 1.3
+   * - second (1)
+     - valid, same index
+     - entry committed, valid bit cleared
+     - none
+   * - second (1)
+     - empty, or valid with another index
+     - dropped, staging register left as it was
+     - ``ERROR`` code 2
+
+When a first half replaces a valid staging register, the half held there is
+lost and its entry is never committed. The record lets the firmware see that a
+key was not written. The record names the new half (its index and data), not
+the one that it replaced, which is the last first half sent before it. For
+example, a first half of key 20 followed by a first half and a second half of
+key 21 commits key 21 and leaves key 20 as it was. The first half of key 21
+produces an ``ERROR`` record with status 2, bit 123 low, key index 21 in bits
+[109:100] and its own data in bits [63:0]. A first half does not close the
+port, and it does not reopen a port that a second half has closed (see
+`Ordering`_). The record shares code 2 with a dropped second half, because a
+new code would need a new connection into the record path at the far end of
+the spine. This rule holds from Release 1.4. Releases 1.0 to 1.3 replace the
+staging register without a record, and ``ERRORS`` does not count the half.
 
 Registers
 ---------
@@ -509,7 +552,7 @@ changes nothing. A successful write produces no record.
    * - 0x00
      - ``ID``
      - RO
-     - 0x0000_5350_5000_0100
+     - release identifier, see below
    * - 0x01
      - ``SCRATCH``
      - RW
@@ -536,6 +579,19 @@ changes nothing. A successful write produces no record.
      - [31:0] key-table entries committed since reset
 
 The counters wrap at 2^32. ``EVENTS`` counts beats of kinds 0x1 to 0x4.
+
+The low byte of ``ID`` counts the metal-only revisions of the die. It is 0
+through Release 1.3, and Release 1.4 is the first such revision.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0 to 1.3
+     - 0x0000_5350_5000_0100
+   * - 1.4
+     - 0x0000_5350_5000_0101
 
 Timestamp
 ---------

@@ -148,11 +148,11 @@ in control logic.
      - 636 s
 
 Every run passed with no mutant on, in Verilator, so the new run also
-builds and passes there. The top's seed 3 was drawn before the last case of
-the new run (the burst that fills the hold queue) was added. Its rerun on
-the final bench was stopped after a few minutes to leave the threads to the
-top's bench check, so its figures are of the bench without that case, which
-only adds checks. The other five draws and both bench checks ran on the
+builds and passes there. The top's seed 3 was first drawn before the last
+case of the new run (the burst that fills the hold queue) was added. It was
+drawn again on the final bench at four threads (454 s, into
+``build/mut14/top_seed3``) with the same result: 26 of 30 and 19 of 20, the
+same survivors. The other five draws and both bench checks ran on the
 final bench. The slice's seed 2 was also run once before that case, with 27
 of 30 (mutant 15 still standing).
 
