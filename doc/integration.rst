@@ -443,12 +443,19 @@ Their data inputs are tied, so after the first clock they hold 0 and add
 nothing to the functional state. Gate outputs are left open.
 
 A metal-only change on the released databases follows the procedure in
-*Spare cells* ("A metal-only change"): the chosen spares and their tie nets
-lose dont_touch, their inputs are moved from the tie nets to the design's
-nets, the changed nets are routed again on M2 to M5 (in the slice the M6
-bands stay clear), and the result is judged by the sign-off command with a
-``[frozen]`` table that keeps ``base_layers`` against the released DEF. A
-slice fix is followed by the top's sign-off on the new slice views.
+*Spare cells* ("A metal-only change"). Release 1.4 ran it on the top: three
+spares of clusters ``c25`` and ``c26`` were joined to the register unit,
+the wiring of the eleven nets whose pins moved was cut back to the pins they
+keep, and only stubs and new nets were routed, on M2 to M4, with every other
+wire held. The masks M1, V1, M2, V2, M3, V3 and M4 change, and every cell,
+its place, the fill, the slices and M5 and above stay as in Release 1.3.
+The result is judged by the sign-off command with a ``[frozen]`` table
+against Release 1.3's DEF. A slice fix is followed by the top's sign-off on
+the new slice views.
+
+Of the hand-off views (*Hand-off views* below), Release 1.4 changes the top's
+GDS, its netlist, its parasitics and its timing views; the slice's views,
+the top's LEF and the bump table are Release 1.3's.
 
 Hand-off views
 --------------
@@ -456,7 +463,8 @@ Hand-off views
 ``make views`` builds the views of both levels into ``build/views/spp_slice``
 and ``build/views/foglia_spp``, and then checks them. It reads the routed
 slice and the views written from it for the top, the top after its hold
-ECO, and the parasitics of both levels' sign-off runs. It reads nothing
+ECO and Release 1.4's metal-only change, and the parasitics of both levels'
+sign-off runs. It reads nothing
 outside the checkout but the installed tools and the platform files of the
 flow, and it rebuilds no layout, so the layouts and both sign-off runs must
 be complete first (``make signoff``).
@@ -469,7 +477,8 @@ be complete first (``make signoff``).
      - Top (``foglia_spp``)
    * - ``LEVEL.gds``
      - routed slice, pin shapes also drawn as metal
-     - routed top after the ECO, with the slice GDS merged in
+     - routed top after the hold ECO and Release 1.4's change, with the
+       slice GDS merged in
    * - ``LEVEL.lef``
      - abstract from the slice flow, M6 bands open, VDD and VSS on the M6
        straps

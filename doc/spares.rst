@@ -196,20 +196,35 @@ counts are given with and without them.
 A metal-only change
 -------------------
 
-On the released databases (the routed ``6_final.odb`` of the level):
+Release 1.4 made the first such change, on the top (*Release 1.4 change: a
+metal-only fix of the register unit*), and the steps below are the ones it
+ran (``mk/eco_layout.mk``). They start from the released layout of the level.
 
-1. Pick spares of the needed types in the cluster nearest the change
-   (``make spare-cells`` prints the map).
-2. In a scratch session, clear dont_touch on the chosen spares and their
-   tie nets, disconnect the chosen inputs from their tie nets and connect
-   them, and the spare outputs, to the design's nets. For a spare flop,
-   only its D net changes. Set dont_touch again on what is left.
-3. Destroy the wires of every net whose pins changed, route those nets
-   incrementally on M2 to M5 and run the detailed router. In the slice the
-   16 reserved M6 bands then stay clear, and the floorplan check's band test
-   runs on the result. Nothing is placed, sized or moved, and fill stays.
-4. Write the result as a flow variant, run the final report and the GDS
-   merge, and judge it with the sign-off command, whose ``[frozen]`` table
-   keeps ``base_layers``, ``ports``, ``pins``, ``outline`` and
-   ``clock_tree`` against the released DEF. A slice fix is followed by the
-   top's sign-off on the new slice views.
+1. Synthesise the changed RTL and compare its cones with the released
+   netlist (``make metal-synth metal-cones``), then choose the cut points
+   and the spares of the needed types in the nearest cluster
+   (*Spare-cell map*), and write the pins that move into the change list
+   (``flow/foglia_spp/metal_changes.tcl``).
+2. On the released database, write out its dont_touch settings, clear
+   dont_touch on the chosen spares and their tie nets, and move the listed
+   pins: spare inputs from their tie nets to the design's nets, spare outputs
+   and the cut pins to the new nets. For a spare flop, only its D net
+   changes.
+3. Cut the wiring of each changed net back to the pins that it keeps. Route
+   only what is new, a stub from each new pin to the nearest kept pin of its
+   net and every new net, in a scratch session in which every other wire is
+   held as a special net (clock shapes widened by their rule's extra
+   spacing), on M2 to M4. Splice the new wiring into the patched DEF beside
+   the kept wiring. Nothing is placed, sized or moved, and fill stays. In the
+   slice the 16 reserved M6 bands stay clear this way, and the floorplan
+   check's band test runs on the result.
+4. Read the spliced DEF, set the released dont_touch settings again, and
+   check wiring, design rules and non-default-rule spacing in the area of
+   the change against the released layout. Write the result as a flow
+   variant and run the final report and the GDS merge.
+5. Check the spares (``make metal-spares``), the masks and every other cell
+   of the GDS (``make metal-masks``), and judge the result with the sign-off
+   command, whose ``[frozen]`` table keeps ``base_layers``, ``ports``,
+   ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` and the held
+   layers against the released DEF. A slice fix is followed by the top's
+   sign-off on the new slice views.
