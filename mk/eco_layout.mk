@@ -179,7 +179,8 @@ metal-paths:
 	grep -h "slack" $(METAL_WORK)/paths_slow.txt $(METAL_WORK)/paths_fast.txt
 
 # Picture of the spine around the change, its nets highlighted (committed
-# as doc/images/foglia_spp_rev1_change.png by this target)
+# as doc/images/foglia_spp_rev1_change.png by this target). A script error
+# leaves the GUI waiting, hence the time-out.
 METAL_PICTURE_AREA ?= 150 160 205 182
 
 .PHONY: metal-picture
@@ -187,7 +188,7 @@ metal-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) SLICE_ABSTRACT_DIR=$(SLICE_VIEWS) \
 		PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_PNG=$(METAL_WORK)/change.png \
 		PICTURE_NETS="$$(awk '/^(cut|stub|whole) /{sub(":", "", $$2); print $$2}' $(METAL_WORK)/plan.txt)" \
-		PICTURE_AREA="$(METAL_PICTURE_AREA)" openroad -gui -no_init flow/foglia_spp/picture_change.tcl \
+		PICTURE_AREA="$(METAL_PICTURE_AREA)" timeout 600 openroad -gui -no_init flow/foglia_spp/picture_change.tcl \
 		> $(METAL_WORK)/picture.log 2>&1
 	mkdir -p doc/images
 	convert $(METAL_WORK)/change.png -resize 1120x -strip -colors 128 doc/images/foglia_spp_rev1_change.png

@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(SLICE_ABSTRACT_DIR)/spp_slice.lef
 read_def $::env(PICTURE_DEF)
 
-# Only the changed nets' wiring is drawn, over the cells
+# Only the changed nets' wiring is drawn, over the cells' outlines
 set block [ord::get_db_block]
 set changed [split [string trim $::env(PICTURE_NETS)]]
 foreach net [$block getNets] {
@@ -19,6 +19,7 @@ foreach net [$block getNets] {
   select -type Net -name [$net getName] -highlight 0
 }
 save_image -area $::env(PICTURE_AREA) -resolution 0.01 \
+  -display_option {Layers/M1 false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
