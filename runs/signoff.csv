@@ -22,19 +22,19 @@ foglia_spp_eco,bench_events_per_kcycle,1000
 foglia_spp_eco,bench_slice_events_per_kcycle,500
 foglia_spp_eco,bench_workload_from_ns,729
 foglia_spp_eco,bench_workload_to_ns,3229
-foglia_spp_eco,cell_area_um2,4362.55
+foglia_spp_eco,cell_area_um2,4441.14
 foglia_spp_eco,core_area_um2,27606.6
 foglia_spp_eco,die_area_um2,81954.1
 foglia_spp_eco,excepted_endpoints,2852
 foglia_spp_eco,exceptions,10
-foglia_spp_eco,hold_slack_ns,0.01151
+foglia_spp_eco,hold_slack_ns,0.011376
 foglia_spp_eco,max_delays_ns,17.65
 foglia_spp_eco,period_ns,1.25
-foglia_spp_eco,power_mw,97.0203
-foglia_spp_eco,setup_slack_ns,0.212911
-foglia_spp_eco,synth_cells,17001
-foglia_spp_eco,timed_endpoints,53967
-foglia_spp_eco,wire_length_um,486727
+foglia_spp_eco,power_mw,97.7447
+foglia_spp_eco,setup_slack_ns,0.131016
+foglia_spp_eco,synth_cells,17020
+foglia_spp_eco,timed_endpoints,54153
+foglia_spp_eco,wire_length_um,497853
 spp_slice,bench_cycles,5644
 spp_slice,bench_events_per_kcycle,1000
 spp_slice,bench_slice_events_per_kcycle,500
