@@ -454,8 +454,10 @@ against Release 1.3's DEF. A slice fix is followed by the top's sign-off on
 the new slice views.
 
 Of the hand-off views (*Hand-off views* below), Release 1.4 changes the top's
-GDS, its netlist, its parasitics and its timing views; the slice's views,
-the top's LEF and the bump table are Release 1.3's.
+GDS, its netlist, its parasitics and its Liberty views. The top's LEF and
+its resolved SDC of each mode are byte for byte Release 1.3's, and so is
+every slice view but the parasitics, which differ only in their date line,
+and the GDS, which is equal shape for shape (release_05).
 
 Hand-off views
 --------------

@@ -721,3 +721,138 @@ Open items
   run (model_01): both models pass with the
   state counts of *Protocol models* and both mutants are caught; the models
   do not hold the key check, so Release 1.2's change is outside them.
+
+Release 1.4
+===========
+
+Release 1.4 is the first metal-only revision of the die. It is Release 1.3
+with one functional fix in the top's register unit, made from three of the
+top's spare cells on Release 1.3's routed top: a ``KEY_WRITE`` first half
+that finds the staging register valid now also produces an ``ERROR`` record
+with code 2, which ``ERRORS`` counts, and ``ID`` reads
+0x0000_5350_5000_0101 (*Foglia-SPP interface*). Every cell, its place, the
+fill, the slices, the ports and pins, the clock tree and the M5 to M9 and V4
+to V9 masks are Release 1.3's; the M1 to M4 and V1 to V3 masks of the top
+change.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - The orphan-half record and the revision byte, in the interface, as
+       patches of the RTL, the reference model and the bench applied to a
+       copy; 14 directed cases open the ``registers`` run, and four hand
+       mutants of the new terms are faults of the top's configuration
+     - A first half lost to a later one left its entry uncommitted with no
+       record, so the firmware could not tell that a key was never written;
+       ``rtl/`` and the flow stay Release 1.3's, so that make rebuilds the
+       base
+     - ``eco/``, ``mk/eco.mk``, ``designs/foglia_spp_eco.json``,
+       ``tests/faults/eco14_*.patch``, *Foglia-SPP interface*
+   * - The metal-only change on the rebuilt top: cone comparison, the
+       change list, cut-back wiring, stubs routed with every other wire
+       held, the splice, and checks of wiring, rules, spares, masks and
+       dont_touch against the released layout
+     - The first fix by the procedure of *Spare cells*, with the fewest
+       masks changed
+     - ``mk/eco_layout.mk``, ``flow/foglia_spp/metal_*.tcl``,
+       ``scripts/eco/``, *Release 1.4 change: a metal-only fix of the
+       register unit*
+   * - The top's Release 1.4 configuration with ``[frozen]`` against
+       Release 1.3's DEF and goals on its figures
+     - The sign-off command judges the change and proves it against the
+       patched RTL
+     - ``signoff/foglia_spp_eco.toml``
+   * - The bench's run ``fields``, the timestamp's start and the lower bound
+       on initialization
+     - Two of four other mutant draws missed the bar (mutants_03)
+     - ``tb/foglia_spp_tb.sv``, mutants_04
+   * - ``make signoff`` and ``make views`` on the changed top; own checks
+       read it and its sign-off run
+     - The release's layout is the changed top
+     - ``Makefile``, ``mk/views.mk``
+   * - The review of the change's plan (M1 to M8)
+     - 
+     - ``doc/design_review.rst``
+
+Runs that sign it off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - release_05
+     - From a clean clone of commit 59093f1, beside the locked limits, with
+       an empty build folder and ``HOME``, ``make signoff
+       SIGNOFF_FLAGS=--release`` rebuilt Release 1.3's layouts (DEF MD5s
+       equal to release_04's), made the change and gave SIGNOFF PASS on
+       ``spp_slice`` (30 passed) and on ``foglia_spp_eco`` (32 passed,
+       ``frozen``, ``levels``, ``goals`` and ``record`` included); every own
+       check passed, and ``make views`` built and checked the views.
+   * - metal_01
+     - The change on the working build: cones, wiring, the route that the
+       review caught and its replacement, masks, spares, paths, spoiled
+       inputs, and the whole sign-off run with ``--record``.
+   * - eco_bench_02
+     - The directed cases on the patched copy and on Release 1.3's RTL, and
+       the hand mutants.
+   * - mutants_04
+     - The bench's new tests; default draws and seeds 2 and 3 at both levels
+       within the bars.
+   * - mutants_05
+     - Seeds 4 and 5, drawn once on the final bench.
+
+Figures
+-------
+
+Every figure of Release 1.3 holds (release_05 against release_04): setup at
+SS +115.3, +131.0 and +117.4 ps at the slice, the top and flat; hold at FF
++10.9, +11.4 and +10.9 ps; with the coupling bound, setup +89.8, +93.1 and
++91.3 ps and hold +7.3, +6.4 and +2.3 ps; skew 22.8 and 21.6 ps; IR drop
+1.677% with both levels added; power 17.97 and 97.73 mW; hold cells 1,149
+and 727; placed cells 15,918 and 23,092. No worst slack moved. The change's
+own figures: 0 cells added, removed, resized or moved, 11 nets rerouted,
+97.7 um of new wire, 659 of 662 spares of the top left free (2.39%), and
+every path through the taken spares with +418 ps of setup and +95 ps of hold
+or more. Mutants of the default draws: 96.7% and 95% at the slice, 100% and
+90% at the top; faults 8 of 8 and 9 of 9.
+
+Open items
+----------
+
+* DRC of the changed top: the release run's draw checked all five windows
+  that hold changed shapes and 12 of the 22 beside them, clean; ten
+  windows beside the change (14 19, 15 19, 16 19, 17 16, 17 18, 19 16,
+  19 19, 20 19, 21 18, 21 19) are not yet checked on Release 1.4's GDS.
+  The other 841 windows hold no change and are equal to Release 1.3's GDS
+  shape for shape, so drc_04's verdicts on them carry over: with them, the
+  top's checked windows are those of drc_04 (439 of 868) and the slice's
+  GDS is Release 1.3's (64 of 126). The rest of each die is unchecked, and
+  the SRAMs are checked only as their LEF pins.
+* The slice's mutant draw of seed 5 catches 25 of 30 over all modules
+  (83.3%, bar 85%); its survivors and those of the other late draws are
+  listed in mutants_05 and answered in the next release. Long counters
+  (``ERRORS`` bit 23 needs more than 8.4 million cycles) stay out of reach
+  of a short run (mutants_04).
+* The change's cases were seen to fail on Release 1.3's RTL, not on Release
+  1.3's netlist; the sign-off command's gate-level runs covered the changed
+  netlist.
+* The changed database is read from DEF: it holds no route guides or rule
+  markers of the router, which a later router run makes again; its
+  dont_touch settings are carried over and checked.
+* The free-spare distance counts clusters ``c25`` and ``c26`` as complete
+  with their taken spares left out.
+* Release 1.3's open items that this release did not address stand: no
+  capacitance margin at the top (``out_tready``'s HB1xp67 loses 37 ps under
+  the coupling bound; +93.1 ps kept), spare flops without dont_touch,
+  ``+seed`` without effect on the bench, the typical-only SRAM views,
+  current density, Liberty of func mode only.
+* Not run for this release: noise and glitch analysis, ``make model`` (the
+  protocol models hold neither the register unit nor key-table writes).

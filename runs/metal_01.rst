@@ -164,6 +164,23 @@ change adds wiring faults``), the route without widened clock shapes
 GDS with one M1 shape of INVx1 removed (``FAIL cell INVx1_ASAP7_75t_L: layer
 19/0 differs``).
 
+Sign-off on the working build
+-----------------------------
+
+A first ``--only frozen,equiv`` run on the first route passed (18 and 6
+items, 11 nets rerouted, no cell changed), and a run with the held layers
+M1 to M4 in place of V4 and above failed on M1 to M4, as a held-layer list
+must. The whole run of ``signoff/foglia_spp_eco.toml --record`` on the final
+route passed 30 checks (setup +131.0 ps at SS, hold +11.4 ps at FF, faults
+9 of 9, mutants 30 of 30 and 18 of 20) and failed ``levels``, because the
+working build held no run of the slice. With the slice's release_04 run of
+the same GDS copied in, ``--only levels`` passed, and ``--only power
+--record`` wrote the power with the slices' share (97.745 mW; the whole run
+had counted the top alone, 25.845 mW). Those two short runs were not given
+folders of their own, so they emptied the whole run's folder; its log and
+the recorded figures remain. The release run (release_05) made every check
+again from a clean clone.
+
 Not checked here
 ----------------
 

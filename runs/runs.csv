@@ -55,3 +55,8 @@ spares_01,foglia_spp,signoff_record,131.0,0.0,11.4,0,0,4441
 release_04,spp_slice,signoff_release,115.3,0.0,10.9,0,0,3015
 release_04,foglia_spp,signoff_release,131.0,0.0,11.4,0,0,4441
 drc_04,both,drc_draws,,,,,0,
+metal_01,foglia_spp,metal_eco,131.0,0.0,11.4,0,0,4441
+mutants_04,both,mutant_draws,,,,,,
+mutants_05,both,mutant_draws,,,,,,
+release_05,spp_slice,signoff_release,115.3,0.0,10.9,0,0,3015
+release_05,foglia_spp,signoff_release,131.0,0.0,11.4,0,0,4441
