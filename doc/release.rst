@@ -808,6 +808,9 @@ Runs that sign it off
        within the bars.
    * - mutants_05
      - Seeds 4 and 5, drawn once on the final bench.
+   * - drc_05
+     - Two further DRC draws on Release 1.4's GDS, and the windows of the
+       change that they checked.
 
 Figures
 -------
@@ -827,15 +830,16 @@ or more. Mutants of the default draws: 96.7% and 95% at the slice, 100% and
 Open items
 ----------
 
-* DRC of the changed top: the release run's draw checked all five windows
-  that hold changed shapes and 12 of the 22 beside them, clean; ten
-  windows beside the change (14 19, 15 19, 16 19, 17 16, 17 18, 19 16,
-  19 19, 20 19, 21 18, 21 19) are not yet checked on Release 1.4's GDS.
-  The other 841 windows hold no change and are equal to Release 1.3's GDS
-  shape for shape, so drc_04's verdicts on them carry over: with them, the
-  top's checked windows are those of drc_04 (439 of 868) and the slice's
-  GDS is Release 1.3's (64 of 126). The rest of each die is unchecked, and
-  the SRAMs are checked only as their LEF pins.
+* DRC of the changed top: the release run's draw and two more on Release
+  1.4's GDS (drc_05) checked all five windows that hold changed shapes and
+  17 of the 22 beside them, clean, and 295 of the 868 windows in all; five
+  windows beside the change (14 19, 15 19, 17 16, 19 19, 20 19) are not
+  checked on Release 1.4's GDS. The other 841 windows hold no change and are
+  equal to Release 1.3's GDS shape for shape, so drc_04's verdicts on them
+  carry over: 416 of them, 143 not also drawn on Release 1.4's GDS, which
+  makes 438 of 868 windows (50.5%) checked on one GDS or the other. The
+  slice's GDS is Release 1.3's (64 of 126 windows in drc_04). The rest of
+  each die is unchecked, and the SRAMs are checked only as their LEF pins.
 * The slice's mutant draw of seed 5 catches 25 of 30 over all modules
   (83.3%, bar 85%); its survivors and those of the other late draws are
   listed in mutants_05 and answered in the next release. Long counters

@@ -170,6 +170,6 @@ beside them (``make metal-windows metal-drc-listed``):
 
 The other 841 windows hold no change: the top cell's shapes outside the
 changed boxes and every other cell are equal to Release 1.3's GDS shape for
-shape, so drc_04's verdicts on them are carried over. Further draws on this
-GDS, until all 27 listed windows are checked, were not started in this
-session and stay open.
+shape, so drc_04's verdicts on them are carried over. Two further draws on
+this GDS (drc_05) brought the listed windows to 22 of 27; five windows
+beside the change stay open.

@@ -60,3 +60,4 @@ mutants_04,both,mutant_draws,,,,,,
 mutants_05,both,mutant_draws,,,,,,
 release_05,spp_slice,signoff_release,115.3,0.0,10.9,0,0,3015
 release_05,foglia_spp,signoff_release,131.0,0.0,11.4,0,0,4441
+drc_05,foglia_spp,drc_draws,,,,,0,
