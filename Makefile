@@ -165,7 +165,7 @@ ci:
 images:
 	$(MAKE) slice-image-routed
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) SLICE_ABSTRACT_DIR=$(abspath build/pnr/foglia_spp/slice_views) \
-		PICTURE_DEF=$(abspath build/pnr/foglia_spp/results/asap7/foglia_spp/rev1/6_final.def) \
+		PICTURE_DEF=$(abspath build/pnr/foglia_spp/results/asap7/foglia_spp/eco/6_final.def) \
 		PICTURE_PNG=$(abspath build/pnr/foglia_spp/top_routed.png) \
 		openroad -exit -no_init flow/foglia_spp/picture.tcl
 	mkdir -p doc/images
@@ -174,35 +174,21 @@ images:
 
 # SLVT share of the routed levels
 VT_SLICE_DEF ?= build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.def
-VT_TOP_DEF ?= build/pnr/foglia_spp/results/asap7/foglia_spp/rev1/6_final.def
+VT_TOP_DEF ?= build/pnr/foglia_spp/results/asap7/foglia_spp/eco/6_final.def
 
 .PHONY: vt-share-final
 vt-share-final:
 	$(PYTHON) scripts/vt_share.py $(VT_SLICE_DEF)
 	$(PYTHON) scripts/vt_share.py $(VT_TOP_DEF)
 
-# Every level from the sources to GDS, the top's hold ECO included, Release
-# 1.4's metal-only change on that top, then the sign-off command on the
-# slice and on the changed top, and the project's own checks.
+# Every level from the sources to GDS, the top's hold ECO included, then the
+# sign-off command on each level, slice first, and the project's own checks.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = slice-clock-report top-clock-report scan-shift reset-xcheck flat-timing latency hold-cells \
 	vt-share-final coupling over-block-nets ir-maps spare-cells
 
-# Release 1.4's own checks read the changed top and its sign-off run. Its
-# spares are checked with those that the change took, and the change itself
-# by its cones, masks and rules in the area that it touches.
-METAL_TOP := build/pnr/foglia_spp/results/asap7/foglia_spp/rev1
-METAL_SIGNOFF := build/signoff/foglia_spp_eco
-METAL_OWN_SETTINGS = COUPLING_TOP_DB=$(METAL_TOP)/6_final.odb COUPLING_TOP_SPEF=$(METAL_SIGNOFF)/parasitics/CORNER.spef \
-	FLAT_TOP_DB=$(METAL_TOP)/6_final.odb FLAT_TOP_SPEF=$(METAL_SIGNOFF)/parasitics/CORNER.spef \
-	HOLD_TOP_DB=$(abspath $(METAL_TOP))/6_final.odb HOLD_TOP_SPEF=$(abspath $(METAL_SIGNOFF))/parasitics/FF.spef \
-	IR_TOP_RUN=$(METAL_SIGNOFF)/ir IR_TOP_DEF=$(METAL_TOP)/6_final.def \
-	OVER_BLOCK_DB=$(METAL_TOP)/6_final.odb OVER_BLOCK_SPEF=$(METAL_SIGNOFF)/parasitics/SS.spef \
-	NETCHECK_VARIANT=rev1 VT_TOP_DEF=$(METAL_TOP)/6_final.def LATENCY_SOURCE=build/eco/source
-METAL_OWN_CHECKS = $(filter-out spare-cells,$(OWN_CHECKS)) spare-cells-slice metal-spares metal-cones metal-masks
-
-.PHONY: signoff own-checks own-checks-1-3
+.PHONY: signoff own-checks
 # The own checks run with -k, so that one miss does not hide the others;
 # make still fails if any of them does. A failing top run does not stop
 # them; its status is kept.
@@ -210,16 +196,11 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) slice-abstract
 	$(MAKE) top-final top-eco
-	$(MAKE) metal-synth metal-change
 	signoff run signoff/spp_slice.toml $(SIGNOFF_FLAGS)
 	status=0; \
-	signoff run signoff/foglia_spp_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/foglia_spp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 own-checks:
-	$(MAKE) -k $(METAL_OWN_CHECKS) $(METAL_OWN_SETTINGS)
-
-# Release 1.3's own checks, on its top and its sign-off run
-own-checks-1-3:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -9,14 +9,11 @@ VIEWS_MODES := func shift capture
 # Sign-off names its extractions after the kit's corners.
 VIEWS_SPEF_CORNERS := SS TT FF
 
-# The signed-off layouts: the routed slice, and the top after Release 1.4's
-# metal-only change (Release 1.3's top is the hold ECO's variant, eco, with
-# the sign-off run foglia_spp)
+# The signed-off layouts: the routed slice, and the top after its hold ECO
 VIEWS_SLICE_RESULTS ?= build/pnr/spp_slice/results/asap7/spp_slice/base
 VIEWS_SLICE_ABSTRACT ?= build/pnr/spp_slice/abstract
-VIEWS_TOP_RESULTS ?= build/pnr/foglia_spp/results/asap7/foglia_spp/rev1
+VIEWS_TOP_RESULTS ?= build/pnr/foglia_spp/results/asap7/foglia_spp/eco
 VIEWS_PARASITICS ?= build/signoff/LEVEL/parasitics
-VIEWS_TOP_RUN ?= foglia_spp_eco
 
 VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_VT="LVT SLVT"
 VIEWS_SLICE_ENV = $(VIEWS_ENV) VIEWS_SRAMS=fakeram_256x64 VIEWS_BLOCK_LIBS=
@@ -24,7 +21,7 @@ VIEWS_TOP_ENV = $(VIEWS_ENV) VIEWS_SRAMS=fakeram_256x128 \
 	VIEWS_BLOCK_LIBS=$(VIEWS_DIR)/spp_slice/spp_slice_CORNER.lib
 
 # Sign-off's extraction of one level: $(call views_spef,LEVEL,CORNER)
-views_spef = $(subst LEVEL,$(if $(filter foglia_spp,$(1)),$(VIEWS_TOP_RUN),$(1)),$(VIEWS_PARASITICS))/$(2).spef
+views_spef = $(subst LEVEL,$(1),$(VIEWS_PARASITICS))/$(2).spef
 
 # One tool session, its log kept in the work folder:
 # $(call views_session,ENV,SCRIPT,LOG)

@@ -137,3 +137,21 @@ fails = "bench:run/test=key_order"
 [[fault]]
 patch = "tests/faults/slot_check.patch"
 fails = "bench:run/test=key_order"
+
+# Hand mutants of the orphan-half term of Release 1.4, which the mutant draw
+# did not reach: each must fail the registers run.
+[[fault]]
+patch = "tests/faults/eco14_error_dropped.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco14_error_over_empty.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco14_barrier_release.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco14_revision_zero.patch"
+fails = "bench:run/test=registers"
