@@ -64,5 +64,3 @@ SLICE_ROUTE_HOLD = ROUTE_HOLD_OPTIONS="-hold_missed_only -skip_size_down"
 # timing repair; the limit is in ps and leaves room for routing under 30 ps.
 SLICE_CLOCK_BALANCE = CLOCK_BALANCE_TCL=$(TOOLS_DIR)/hooks/clock_balance.tcl CLOCK_BALANCE_SKEW=15
 
-# Wiring check of the metal-only change's layouts, the router's own command
-METAL_WIRING = METAL_WIRING_TCL=$(TOOLS_DIR)/hooks/metal_wiring.tcl
