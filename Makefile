@@ -59,7 +59,7 @@ sim:
 	failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
-	  if $(call sim_cmd,$(BENCH_TOP),$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) $(BENCH_FILES),$$plusargs +period_ns=1.25) \
+	  if $(call sim_cmd,$(BENCH_TOP),$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) $(BENCH_FILES),$$plusargs) \
 	       > build/ci/sim/$$name.log 2>&1 && tail -n 1 build/ci/sim/$$name.log | grep -q '^BENCH PASS'; then \
 	    echo "PASS $$name"; \
 	  else \
@@ -90,6 +90,11 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
 	$(call synth_cmd,foglia_spp,$(TOP_SDC),$(TOP_SYNTH_DIR),$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL),spp_slice) \
 	  > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH_DIR)/results.rpt
+
+# Speed grade: the sign-off configurations of the 1.0 GHz grade
+GRADE := 1000
+SLICE_CONFIG := spp_slice_$(GRADE)
+TOP_CONFIG := foglia_spp_$(GRADE)
 
 # Physical flows, from mk/spp_slice.mk and mk/foglia_spp.mk
 .PHONY: slice slice-place top
@@ -141,18 +146,18 @@ vt-share:
 # Sign-off checks of the sources
 .PHONY: check-design
 check-design:
-	signoff run signoff/spp_slice.toml --only lock,design,bench --out build/ci/spp_slice-bench
-	signoff run signoff/foglia_spp.toml --only lock,design,bench,mutants --out build/ci/foglia_spp-bench
+	signoff run signoff/$(SLICE_CONFIG).toml --only lock,design,bench --out build/ci/$(SLICE_CONFIG)-bench
+	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench,mutants --out build/ci/$(TOP_CONFIG)-bench
 
 # Constraints and taps before routing
 .PHONY: early early-slice early-top
 early: early-slice early-top
 
 early-slice: slice-place
-	signoff run signoff/spp_slice.toml --early $(SLICE_PLACED_DEF) --out build/signoff-early/spp_slice
+	signoff run signoff/$(SLICE_CONFIG).toml --early $(SLICE_PLACED_DEF) --out build/signoff-early/$(SLICE_CONFIG)
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/foglia_spp.toml --early $(TOP_NETLIST) --out build/signoff-early/foglia_spp
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_NETLIST) --out build/signoff-early/$(TOP_CONFIG)
 
 # Continuous integration
 .PHONY: ci
@@ -196,9 +201,9 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) slice-abstract
 	$(MAKE) top-final top-eco
-	signoff run signoff/spp_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SLICE_CONFIG).toml $(SIGNOFF_FLAGS)
 	status=0; \
-	signoff run signoff/foglia_spp.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -13,7 +13,7 @@ if {$sdc_mode ni {func shift capture flow}} {
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1250
+  set clk_period 1000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 37 [get_clocks clk]

@@ -13,7 +13,7 @@ if {$sdc_mode ni {func shift capture flow}} {
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1250
+  set clk_period 1000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 37 [get_clocks clk]
@@ -60,21 +60,21 @@ set outside [at_mean_arrival clk]
 set registered_min 25
 
 # West edge: ingress
-set_input_delay {*}$outside -max 963 [get_ports {in_data* in_valid}]
+set_input_delay {*}$outside -max 713 [get_ports {in_data* in_valid}]
 set_input_delay {*}$outside -min $registered_min [get_ports {in_data* in_valid}]
-set_output_delay {*}$outside -max 963 [get_ports in_credit]
+set_output_delay {*}$outside -max 713 [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
 # East edge: egress
-set_output_delay {*}$outside -max 963 [get_ports {out_data* out_valid}]
+set_output_delay {*}$outside -max 713 [get_ports {out_data* out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid}]
-set_input_delay {*}$outside -max 963 [get_ports out_credit]
+set_input_delay {*}$outside -max 713 [get_ports out_credit]
 set_input_delay {*}$outside -min $registered_min [get_ports out_credit]
 
 # South edge: key lookup, status, timestamp and reset
-set_output_delay {*}$outside -max 963 [get_ports {key_req_valid key_req_index* key_req_slot* key_quiet init_done}]
+set_output_delay {*}$outside -max 713 [get_ports {key_req_valid key_req_index* key_req_slot* key_quiet init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {key_req_valid key_req_index* key_req_slot* key_quiet init_done}]
-set_input_delay {*}$outside -max 963 [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
+set_input_delay {*}$outside -max 713 [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
 set_input_delay {*}$outside -min $registered_min [get_ports {key_req_credit key_rsp_valid key_rsp_slot* key_rsp_entry* ts_stamp* rst_n}]
 
 # South edge: scan chains, given 40% of the period outside in every mode

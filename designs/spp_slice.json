@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -46,18 +46,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload",
-      "+test=collisions",
-      "+test=psn_window",
-      "+test=backlog",
-      "+test=key_order",
-      "+test=qpn_fault",
-      "+test=atomic_length",
-      "+test=core_reset",
-      "+test=timer",
-      "+test=registers",
-      "+test=random +seed=7",
-      "+test=fields"
+      "+test=workload +period_ns=1.0",
+      "+test=collisions +period_ns=1.0",
+      "+test=psn_window +period_ns=1.0",
+      "+test=backlog +period_ns=1.0",
+      "+test=key_order +period_ns=1.0",
+      "+test=qpn_fault +period_ns=1.0",
+      "+test=atomic_length +period_ns=1.0",
+      "+test=core_reset +period_ns=1.0",
+      "+test=timer +period_ns=1.0",
+      "+test=registers +period_ns=1.0",
+      "+test=random +seed=7 +period_ns=1.0",
+      "+test=fields +period_ns=1.0"
     ]
   },
   "spec": "doc/plan.rst",

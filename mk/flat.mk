@@ -19,7 +19,7 @@ FLAT_TIMEOUT ?= 1800
 # A routed level takes the sign-off run's extraction, in which CORNER stands
 # for SS or FF. Any other stage gets parasitics estimated from its
 # placement beside its netlist, one estimate serving both corners.
-flat_spef = $(if $(filter 6_final,$(2)),build/signoff/$(1)/parasitics/CORNER.spef,$(FLAT_WORK)/$(1).spef)
+flat_spef = $(if $(filter 6_final,$(2)),build/signoff/$(1)_$(GRADE)/parasitics/CORNER.spef,$(FLAT_WORK)/$(1).spef)
 FLAT_SLICE_SPEF ?= $(call flat_spef,spp_slice,$(FLAT_SLICE_STAGE))
 FLAT_TOP_SPEF ?= $(call flat_spef,foglia_spp,$(FLAT_TOP_STAGE))
 

@@ -44,9 +44,15 @@ $(SLICE_VIEWS)/spp_slice.lef: $(SLICE_WORK_DIR)/abstract/spp_slice.lef
 
 top-slice-views: $(SLICE_VIEWS)/spp_slice.lef
 
+# Flow settings and hooks, by content
+TOP_FLOW_INPUTS := $(TOP_RESULTS)/flow_inputs.sha
+$(TOP_FLOW_INPUTS): FORCE
+	@$(STAMP) $@ $(filter-out %/bump_sources.toml,$(sort $(wildcard flow/foglia_spp/*))) flow/spp_slice/scan_replace.tcl flow/spp_slice/scan_order.tcl \
+		tools/tools.mk $(sort $(wildcard tools/hooks/*))
+
 # Netlist and constraints enter the stock flow as if synthesized there. A new
-# netlist, SDC or slice view clears every later stage.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_ABSTRACT)/spp_slice.lef
+# netlist, SDC, flow setting or slice view clears every later stage.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_ABSTRACT)/spp_slice.lef $(TOP_FLOW_INPUTS)
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/[1-6]_*
 	cp $(TOP_NETLIST) $@

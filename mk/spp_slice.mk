@@ -27,12 +27,19 @@ SLICE_FLOW = $(ORFS_MAKE) ORFS_DESIGN=spp_slice \
 .PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-timing \
 	slice-clock-report slice-abstract slice-check-views slice-check slice-check-bad slice-image slice-image-routed
 
+# Flow settings and hooks, by content
+SLICE_FLOW_INPUTS := $(SLICE_RESULTS)/flow_inputs.sha
+$(SLICE_FLOW_INPUTS): FORCE
+	@$(STAMP) $@ $(sort $(wildcard flow/spp_slice/*)) tools/tools.mk $(sort $(wildcard tools/hooks/*))
+
 # Netlist and constraints enter the stock flow as if synthesized there. A new
-# netlist or SDC clears every later stage, since make is told to treat the
-# copies as old. A synthesis run that rewrites the same netlist keeps them.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
+# netlist, SDC or flow setting clears every later stage, since make is told
+# to treat the copies as old. A synthesis run that rewrites the same netlist
+# keeps them.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_INPUTS)
 	mkdir -p $(@D)
-	if cmp -s $(SLICE_NETLIST) $@ && cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; then \
+	if cmp -s $(SLICE_NETLIST) $@ && cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc \
+	    && [ $(SLICE_FLOW_INPUTS) -ot $@ ]; then \
 		touch $@; \
 	else \
 		rm -f $(SLICE_RESULTS)/[1-6]_*; \

@@ -21,7 +21,7 @@ VIEWS_TOP_ENV = $(VIEWS_ENV) VIEWS_SRAMS=fakeram_256x128 \
 	VIEWS_BLOCK_LIBS=$(VIEWS_DIR)/spp_slice/spp_slice_CORNER.lib
 
 # Sign-off's extraction of one level: $(call views_spef,LEVEL,CORNER)
-views_spef = $(subst LEVEL,$(1),$(VIEWS_PARASITICS))/$(2).spef
+views_spef = $(subst LEVEL,$(1)_$(GRADE),$(VIEWS_PARASITICS))/$(2).spef
 
 # One tool session, its log kept in the work folder:
 # $(call views_session,ENV,SCRIPT,LOG)

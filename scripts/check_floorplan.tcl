@@ -1,11 +1,15 @@
 # Placed slice against its floorplan and scan targets
 
-# The outline is set for 53% after routing. Clock and hold buffers add 11% to
-# the placed area (56.0% placed against 62.3% routed on one outline), so the
-# placed design must lie near 53 / 1.11 = 47.6%. From Release 1.3 the spare
-# clusters and their ties add 57.7 um2, 0.5% of the core, so the window
-# moves up by that much.
-set utilization_range {47.1 49.1}
+# The outline is set for 53% after routing. In Release 1.0 clock and hold
+# buffers added 11% to the placed area, so the placed design had to lie near
+# 53 / 1.11 = 47.6%, and Release 1.3's spare clusters moved that window up
+# by their 0.5% of the core (47.1 to 49.1%). Since Release 1.1 took most hold
+# cells out, routing adds far less: 2.3% on Release 1.4's slice rebuilt from
+# its commit (5,741 to 5,875 um2) and 2.4% on the 1.0 GHz trial (5,726 to
+# 5,866 um2, trial_1000_01). With the larger, 53% after routing allows
+# 53 / 1.024 = 51.7% placed, which leaves speed fixes 3.2 points of the core
+# (377 um2) over the trial's 48.5%.
+set utilization_range {47.1 51.7}
 set aspect_ratio 1.6
 set die_margin_max 1.5
 set chain_count 8

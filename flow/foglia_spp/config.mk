@@ -58,6 +58,11 @@ export BUMP_PAD = 16.0
 # Placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
+# Every repair_design keeps a driver's load under a fifth of its limit, as
+# in the slice, so that the coupling bound's doubled capacitance at SS does
+# not turn a weak driver on a long top net into a miss (out_tready's port
+# buffer lost 37 ps there at 1.25 ns).
+export CAP_MARGIN = 80
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # Spare-cell clusters, columns by rows over the spine, which holds the only rows

@@ -254,6 +254,17 @@ source $::env(TOP_FLOW_DIR)/../spp_slice/scan_order.tcl
 estimate_parasitics -placement
 repair_design_helper
 
+# Port buffers are kept out of setup repair, which removed rst_n's input
+# buffer at 1.0 ns and left the port driving logic directly.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # Port budgets against the built tree
 # The flow dropped SDC_FILE after the floorplan, so the constraints are read
 # again from TOP_SDC_FILE. With clock_tree_built set, the port delays take a

@@ -1,5 +1,5 @@
-# spp_slice partition, hardened once and placed four times
-include = "signoff/spp_slice.limits.toml"
+# spp_slice partition of the 1.0 GHz grade, hardened once and placed four times
+include = "signoff/spp_slice_1000.limits.toml"
 design = "designs/spp_slice.json"
 
 [files]
@@ -8,7 +8,7 @@ def = "build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.def"
 gds = "build/pnr/spp_slice/results/asap7/spp_slice/base/6_final.gds"
 
 # Port budgets: each port path is registered on both sides, and the slice keeps
-# 250 ps of the 1,213 ps left after setup uncertainty. The earliest data at a
+# 250 ps of the 963 ps left after setup uncertainty at 1.0 ns. The earliest data at a
 # functional input is the clock-to-output of the top's launching register,
 # which no scan flop of the kit brings under 25 ps at FF with the early
 # derate (SDFHx1, 26.8 ps); the scan inputs come from the top's ports.
@@ -19,52 +19,52 @@ load_ff = 4
 
 [[timing.port]]
 name = "in_data*"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "in_credit"
-output_ns = [0.0, 0.963]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "out_data*"
-output_ns = [0.0, 0.963]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "out_valid"
-output_ns = [0.0, 0.963]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "out_credit"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "key_req_*"
-input_ns = [0.025, 0.963]
-output_ns = [0.0, 0.963]
+input_ns = [0.025, 0.713]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "key_rsp_*"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "key_quiet"
-output_ns = [0.0, 0.963]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "init_done"
-output_ns = [0.0, 0.963]
+output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "ts_stamp*"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.025, 0.963]
+input_ns = [0.025, 0.713]
 
 [[timing.port]]
 name = "scan_*"

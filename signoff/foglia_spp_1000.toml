@@ -1,5 +1,5 @@
-# foglia_spp top level with four spp_slice partitions
-include = ["signoff/foglia_spp.limits.toml", "flow/foglia_spp/bump_sources.toml"]
+# foglia_spp top level of the 1.0 GHz grade, with four spp_slice partitions
+include = ["signoff/foglia_spp_1000.limits.toml", "flow/foglia_spp/bump_sources.toml"]
 design = "design.json"
 
 [vars]
