@@ -176,6 +176,16 @@ four slices (QPN[1:0]) and events of one pair are at least seven cycles
 apart. ``in_tready`` is low for a short pause after every key-table write,
 and for the initialization after a core reset.
 
+Identification
+--------------
+
+The ``ID`` register reads 0x0000_5350_5000_0101 in both speed grades. Its
+low byte is the revision of the block's function (*Foglia-SPP interface*,
+section "Registers"), which the grades share, so the block cannot tell
+firmware which grade it is. The chip identifies the grade by the NIC's own
+device identification, and firmware that depends on the grade reads it
+there.
+
 Test hookup
 -----------
 

@@ -23,8 +23,9 @@ Ports
    * - ``clk``
      - 1
      - in
-     - (1.25 ns)
-     - Core clock
+     - (1.25 ns, 1.0 ns)
+     - Core clock, 1.25 ns in the 800 MHz grade and 1.0 ns in the 1.0 GHz
+       grade
    * - ``rst_n``
      - 1
      - in
@@ -580,8 +581,13 @@ changes nothing. A successful write produces no record.
 
 The counters wrap at 2^32. ``EVENTS`` counts beats of kinds 0x1 to 0x4.
 
-The low byte of ``ID`` counts the metal-only revisions of the die. It is 0
-through Release 1.3, and Release 1.4 is the first such revision.
+The low byte of ``ID`` is the revision of the block's function. It is 0
+through Release 1.3 and 1 from Release 1.4, whose change to orphaned key
+halves (see `Key table`_) was made as a metal-only revision of the 800 MHz
+die. The 1.0 GHz grade has the same function and reads the same ``ID``,
+although its masks are all new, so ``ID`` does not tell the grades apart.
+The grade is identified outside the block, by the NIC's own device
+identification.
 
 .. list-table:: ``ID`` by release
    :header-rows: 1
@@ -590,7 +596,7 @@ through Release 1.3, and Release 1.4 is the first such revision.
      - ``ID``
    * - 1.0 to 1.3
      - 0x0000_5350_5000_0100
-   * - 1.4
+   * - 1.4 (800 MHz) and 1.5 (1.0 GHz)
      - 0x0000_5350_5000_0101
 
 Timestamp
@@ -607,18 +613,46 @@ The age bound follows from the handshake. The timer side samples ``tmr_ts``
 into a holding register and raises its request only when both request and
 acknowledge are low. Each direction crosses a two-stage synchronizer, which
 takes at most three receiving periods, and the receiving side answers in the
-following cycle, so one crossing costs at most four receiving periods. With
-T = 6.4 ns and t = 1.25 ns one full handshake takes at most 8T + 8t = 61.2 ns.
-The core loads a sample at most 4t after it was taken, and keeps it until the
-next sample is loaded, one handshake later. The sampled value can itself be
-one timer period old. The age of ``ts_now``, the time since ``tmr_ts`` last
-held that value, is therefore at most 9T + 12t = 72.6 ns.
+following cycle, so one crossing costs at most four receiving periods. With T
+the timer period (6.4 ns) and t the core period, one full handshake takes at
+most 8T + 8t. The core loads a sample at most 4t after it was taken, and
+keeps it until the next sample is loaded, one handshake later. The sampled
+value can itself be one timer period old. The age of ``ts_now``, the time
+since ``tmr_ts`` last held that value, is therefore at most 9T + 12t.
 
 A ``TIMESTAMP`` register read returns ``ts_now`` as it was at most four cycles
 after the read beat was accepted, so the value it returns was on ``tmr_ts`` no
-more than 72.6 + 5.0 = 77.6 ns before the read beat was accepted, and never
-later than the record leaving. A record's timestamp is the value that
-``ts_now`` held at most four cycles before its slice accepted the event.
+more than 9T + 16t before the read beat was accepted, and never later than
+the record leaving. A record's timestamp is the value that ``ts_now`` held at
+most four cycles before its slice accepted the event.
+
+The bounds depend on the core period, so each speed grade (*Foglia-SPP
+specification*, section "Speed grades") has its own.
+
+.. list-table:: Timestamp bounds by grade
+   :header-rows: 1
+
+   * - Grade
+     - t
+     - Handshake, 8T + 8t
+     - Age of ``ts_now``, 9T + 12t
+     - Through a ``TIMESTAMP`` read, 9T + 16t
+   * - 800 MHz
+     - 1.25 ns
+     - 61.2 ns
+     - 72.6 ns
+     - 77.6 ns
+   * - 1.0 GHz
+     - 1.0 ns
+     - 59.2 ns
+     - 69.6 ns
+     - 73.6 ns
+
+The value loaded first after a core reset is an exception. A request that
+the timer side raised while the core was in reset is taken when the core
+leaves it, so that value can be as old as the reset was long. It is replaced
+one handshake later, long before ``in_tready`` opens at the end of
+initialization, so no read or record carries it.
 
 Ordering
 --------

@@ -5,10 +5,10 @@ Release 1.4 changes two things in the top's register unit, as
 *Foglia-SPP interface* states from that release on. A ``KEY_WRITE`` first
 half that finds the staging register valid still replaces it, and now also
 produces an ``ERROR`` record with code 2 that ``ERRORS`` counts. ``ID`` reads
-0x0000_5350_5000_0101, whose low byte counts metal-only revisions. The
-change is made on Release 1.3's routed top with its spare cells, so that
-every cell, its place and the fill stay as they were and only metal and via
-masks change. The slice does not change.
+0x0000_5350_5000_0101, whose low byte is the revision of the block's
+function. The change is made on Release 1.3's routed top with its spare
+cells, so that every cell, its place and the fill stay as they were and only
+metal and via masks change. The slice does not change.
 
 Release 1.3 stays what ``make`` rebuilds. The RTL change is ``eco/rtl.patch``,
 applied with the bench's and the model's patches to a copy in

@@ -2,12 +2,13 @@ Foglia-SPP specification
 ========================
 
 Foglia-SPP is the per-queue-pair transport processor of one port of a
-dual-port 400G RDMA NIC. It takes one transport event a cycle at 800 MHz,
-keeps the protocol state of 1,024 queue pairs, checks each event against that
-state, looks up the memory key that the event names, and emits one result
-record a cycle. It is built in ASAP7 as a top level ``foglia_spp`` that holds
-four copies ``u_slice_0`` to ``u_slice_3`` of one hardened slice
-``spp_slice``. The slice index is QPN[1:0], so each slice owns 256 pairs.
+dual-port 400G RDMA NIC. It takes one transport event a cycle at 800 MHz
+(1 GHz in the faster speed grade), keeps the protocol state of 1,024 queue
+pairs, checks each event against that state, looks up the memory key that
+the event names, and emits one result record a cycle. It is built in ASAP7
+as a top level ``foglia_spp`` that holds four copies ``u_slice_0`` to
+``u_slice_3`` of one hardened slice ``spp_slice``. The slice index is
+QPN[1:0], so each slice owns 256 pairs.
 
 What is seen at the pins (beats, records, registers, processing rules,
 ordering and resets) is specified in *Foglia-SPP interface*, and the slice
@@ -21,6 +22,123 @@ the PSN is checked, the next cycle computes the new state and sends a key
 lookup to the spine, and the context is written back two cycles after that.
 The key entry reaches the slice at A+8, joins the record in the completion
 buffer, and the record leaves through the egress merge at the east pins.
+
+Speed grades
+------------
+
+The block comes in two speed grades. The 800 MHz grade (``clk`` 1.25 ns) is
+Release 1.4. The 1.0 GHz grade (``clk`` 1.0 ns) is Release 1.5, which is
+Release 1.4's function laid out again at the shorter period on the same slice
+outline, die, bump array and floorplan, with new masks on every layer.
+Figures elsewhere in this document are those of the 800 MHz grade unless
+they name the 1.0 GHz grade.
+
+The two grades have the same behaviour in core-clock cycles. Every latency,
+every ordering and every record at the pins is the same cycle for cycle,
+with the lock held six cycles, a lookup returning in five and the match and
+stall settling in one. An RTL change made for speed is taken only when the
+equivalence checker proves it equal to Release 1.4's RTL, or else it is
+listed in this section as a difference between the grades. The testbench
+alone cannot show it, because it checks latency only where the path is free,
+and a record held behind a busy slice could leave a cycle late unnoticed.
+
+The timestamp's age spans the timer clock too, so it has a bound of its own
+in each grade (*Foglia-SPP interface*, section "Timestamp"). It is 69.6 ns
+at 1.0 ns, or 73.6 ns through a ``TIMESTAMP`` read, against 72.6 ns and
+77.6 ns at 1.25 ns. Both grades read the same ``ID``, and the NIC's own device
+identification tells them apart.
+
+.. list-table:: Targets of the 1.0 GHz grade
+   :header-rows: 1
+   :widths: 3 3 2 5
+
+   * - Target
+     - 1.0 GHz grade
+     - 800 MHz grade
+     - Reason
+   * - core clock
+     - 1.0 ns at SS (0.63 V, 100 C) with 5% OCV, in func and capture
+     - 1.25 ns
+     - the grade's speed, judged at the corner and derate of the 800 MHz
+       grade so that the two are comparable
+   * - hold
+     - at FF and SS
+     - same
+     - hold does not depend on the period
+   * - uncertainty
+     - 37 ps setup, 8 ps hold
+     - same
+     - jitter and the tree's own uncertainty do not shrink with the period
+   * - scan shift
+     - 10 ns
+     - same
+     - the shift rate is set by the tester and the scan wiring
+   * - timer clock
+     - 6.4 ns, asynchronous, crossed at the top
+     - same
+     - the NIC's timer reference is 156.25 MHz in both grades
+   * - port budgets outside
+     - ingress 560 ps, egress 625 ps, both directions
+     - same
+     - the header parser's own delay and the wire across the die to the DMA
+       scheduler do not shrink with this block's clock, so the block keeps
+       1,000 - 560 - 37 = 403 ps and 1,000 - 625 - 37 = 338 ps
+   * - slice ports outside
+     - 713 ps
+     - 963 ps
+     - the slice keeps 250 ps of each registered port path, as at 1.25 ns,
+       so the top gets 1,000 - 37 - 250 = 713 ps
+   * - latency and throughput
+     - lock 6, lookup 5, match and stall 1 cycle, and 1,000 events per
+       1,000 cycles, 500 into one slice (1.0 G events/s)
+     - same in cycles (800 M events/s)
+     - the grade changes speed and nothing else, judged by the testbench run
+       at 1.0 ns
+   * - SLVT share
+     - at most 32% of each level's cells, spares counted apart, LVT
+       unrestricted
+     - same
+     - the leakage allowance stays, and the spares are there for later
+       fixes, not for speed, so they would only dilute the share
+   * - static IR drop
+     - at most 3% per rail at 1.25 times peak power at 1.0 GHz, slice and top
+       combined, with SRAM power scaled with the clock (1.875 mW per 256x64,
+       3.25 mW per 256x128)
+     - at 800 MHz, 1.5 and 2.6 mW
+     - power rises with the clock while the grid and bumps stay the same
+   * - outline
+     - slice 139.536 x 88.02 um, die 302.928 x 270.54 um, channels at most
+       12 um, a third of M6 reserved, layers and bumps unchanged
+     - same
+     - the grade reuses the floorplan, the bump array and the block's place
+       in the NIC
+   * - clock skew
+     - under the own bound of 30 ps
+     - same
+     - skew takes a larger share of the shorter period
+   * - spare cells
+     - at least 2% of placed cells, a complete cluster within 25 um of every
+       cell
+     - same
+     - a later fix must be possible in metal on the new masks too
+   * - capacitance margin
+     - at both levels, the top included
+     - slice only
+     - the 800 MHz top had none: ``out_tready``'s port buffer lost 37 ps under
+       the coupling bound
+   * - coupling
+     - setup and hold with the coupling bound at each level and flat,
+       reported, with a negative slack listed as a miss with its paths and
+       cause
+     - same
+     - a coupling penalty is a larger share of the shorter period
+   * - own checks
+     - every own check of Release 1.4 (scan shift through every chain, the
+       reset X-check, flat timing in every mode at SS and FF, latency, SLVT,
+       M6 bands, channels, over-block slew, hold cells, spare cells, views),
+       listed in `Verification`_
+     - same
+     - the grade must pass what the 800 MHz part passed
 
 Top level
 ---------
@@ -382,12 +500,12 @@ cross a two-stage ``spp_sync``.
 
 The holding register is stable for at least two core cycles before the core
 loads it, because the request needs that long through the synchronizer. We
-bound the 64 data paths with a maximum delay of one core period (1.25 ns,
+bound the 64 data paths with a maximum delay of one core period (1.0 ns in the 1.0 GHz grade, 1.25 ns in the 800 MHz grade,
 ignoring clock latency) and take them out of the hold check, which is enough
 to have every bit settled when it is loaded. The same bound applies to the
 request and acknowledge paths into their synchronizers. The age bound of
-``ts_now`` (72.6 ns) is derived in *Foglia-SPP interface*, section
-"Timestamp".
+``ts_now`` (72.6 ns at 1.25 ns, 69.6 ns at 1.0 ns) is derived in
+*Foglia-SPP interface*, section "Timestamp".
 
 Resets
 ------
@@ -495,8 +613,12 @@ band`_), so the core is one row lower. A margin of 1.08 um (four rows) on every
 side makes the slice outline 139.536 x 88.02 um. In slice_route_09 the slice
 placed at 47.9% and routed at 53.0% (6,248 um2).
 
-The floorplan check in CI holds the placed slice to 46.6% to 48.6%, which is
-53% divided by the 1.11 that routing adds, with about a point either side.
+The floorplan check in CI holds the placed slice of the 1.0 GHz grade to
+47.1% to 51.7%. The upper end is the 53% after routing divided by the growth
+from placement to routing, which is derived in *1.0 GHz timing plan*, section
+"Area". The 800 MHz grade's window was 47.1% to 49.1%, that is 53% divided by
+the 1.11 that routing added in Release 1.0, with about a point either side,
+moved up by the 0.5% of the core that Release 1.3's spare clusters take.
 
 The RTL is frozen, and with it the outlines: the slice at 139.536 x 88.02 um
 (core 137.376 x 85.86 um, 12,282 um2 of die) and the top die at
@@ -899,19 +1021,100 @@ of eight, which ran past five minutes. Their results, what they leave out and
 the decisions they forced are in *Protocol models*. The decisions are stated
 above, in `Pipeline`_, `Hold queue`_ and `Transport rules`_.
 
-Beyond the sign-off checks, the project's own scripts cover:
+Beyond the sign-off checks, the project has checks of its own, the same in
+both grades. ``make signoff`` runs those on the routed levels after the two
+sign-off runs, CI runs those on the sources and the placed slice, and
+``make views`` checks the views that it writes.
 
-* a scan shift simulation through every chain of each level in shift mode
-  (``make scan-shift``),
-* a short four-state simulation in which no control output is unknown after
-  reset (``make reset-xcheck``),
-* flat timing of the top with the slices' parasitics, across the boundary
-  (``make flat-timing``),
-* the floorplan targets (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers, M6 band share) on the placed slice
-  (``make slice-check``), and macro legality, slice orientation and supply
-  connections in the top's grid step.
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 4 3 6
 
-The top has no check of its own on channel widths. The floorplan script
-derives them, and the centre channel can't exceed ``SLICE_CHANNEL_MAX``
-(11.9 um) by construction.
+   * - Check
+     - Target
+     - Levels, modes and corners
+   * - scan shift through every chain
+     - ``scan-shift``
+     - both levels' latest netlists, simulated in shift mode
+   * - no control output unknown after reset
+     - ``reset-xcheck``
+     - both levels' latest netlists, four-state simulation
+   * - flat timing across the boundary
+     - ``flat-timing``
+     - the top with the slices' netlists in all four places and sign-off's
+       extraction, func, shift and capture at SS and FF
+   * - latency in cycles (lock, lookup, match)
+     - ``latency``
+     - the RTL of the top, measured inside the slices
+   * - clock skew and insertion delay
+     - ``slice-clock-report``, ``top-clock-report``
+     - routed slice in func at SS, routed top in func at SS and FF
+   * - hold cells, count and area
+     - ``hold-cells``
+     - routed slice and the top after its hold ECO, flow mode at FF
+   * - SLVT share, spares left out
+     - ``vt-share-final``, ``vt-share`` in CI
+     - both routed levels, and in CI the placed slice and the synthesized top
+   * - timing with the coupling bound
+     - ``coupling``
+     - slice, top and flat, func, shift and capture at SS and FF, setup and
+       hold
+   * - slew and capacitance of nets into and over the slices
+     - ``over-block-nets``
+     - routed top, func at SS with sign-off's extraction
+   * - static IR drop at 1.25 times peak power
+     - ``ir-maps``
+     - both levels and their sum, from the sign-off runs' drop
+   * - spare cells, share and cluster distance
+     - ``spare-cells``, ``spare-cells-placed`` in CI
+     - both final layouts, and in CI the placed slice
+   * - floorplan targets (utilization, keep-outs, pin sides, macro
+       orientation, chains, routing layers, M6 bands)
+     - ``slice-check``
+     - placed slice
+   * - channel widths
+     - ``top-floorplan``
+     - top outline, by construction: the floorplan script derives the
+       channels, so the centre channel cannot exceed ``SLICE_CHANNEL_MAX``
+       (11.9 um)
+   * - hand-off views
+     - ``views`` (``views-check``)
+     - both levels, Liberty at SS, TT and FF, SPEF at SS, TT and FF, SDC of
+       func, shift and capture, LEF with the M6 bands open
+   * - timestamp age and handshake
+     - ``timestamp-age``
+     - ``spp_timestamp_sync`` alone at 1.0 ns and 1.25 ns
+
+The top's grid step also checks macro legality, slice orientation and supply
+connections.
+
+The testbench holds the timestamp to the 800 MHz grade's figures (77.6 ns,
+and 61.2 ns for a handshake) at either period. At 1.0 ns they are looser than
+the grade's own bounds, and an age up to 4 ns past its bound would pass. The
+crossing's own simulation (``tests/timestamp``) therefore runs
+``spp_timestamp_sync`` alone over 32 phases of the timer clock against the
+core clock with random timer values. At 1.0 ns it holds the age to 69.6 ns,
+a read to 73.6 ns and a handshake to 59.2 ns, and at 1.25 ns to 72.6, 77.6
+and 61.2 ns. It measures the age as the testbench does, from the time
+``tmr_ts`` last held the value. A handshake is timed as *Foglia-SPP
+interface* counts it, over all four crossings, from one rise of the request
+to the next. Each synchronizer's first stage takes a changed input one cycle
+late at random, because a zero-delay simulation never shows that third
+receiving period, which the bounds allow for. The first value after a core
+reset is left out, as *Foglia-SPP interface* explains.
+
+The worst age found is 55.2 ns at 1.0 ns and 56.2 ns at 1.25 ns, which is
+the exact worst case of eight timer periods and four core periods. The worst
+handshake is 51.2 ns at both periods. The core's side of every crossing takes
+less than one timer period, so a handshake ends on the eighth timer edge at
+the latest.
+
+The age bound counts each crossing at its longest on its own and keeps the
+rest as margin. That margin hides one added synchronizer stage, which reaches
+69.0 ns against 69.6 ns at 1.0 ns. The handshake bound does not, because the
+added stage costs a whole timer period in each of the acknowledge's two
+crossings, so the handshake takes ten timer periods (64.0 ns against 59.2 ns).
+``make timestamp-age-bad`` gives ``spp_sync`` a third stage and requires the
+run at 1.0 ns to fail on the handshake. A stage added on the core's side alone
+adds only core periods and stays within every bound (an age of 56.2 ns and a
+handshake of 51.2 ns at 1.0 ns), so this simulation does not catch it.

@@ -13,13 +13,14 @@ Every DEF of the run (the slice and top of Release 1.1, the ECO slice and
 the top of Release 1.2) equals the working build's byte for byte, and the
 GDS of both levels of Release 1.2 equals the working build's cell for cell
 and shape for shape (``scripts/gds_equal.py``). The ECO in the clean clone
-reported the same 25 fill cells, 48 nets and no repair as eco_01, and the
-equivalence tool proved the routed ECO slice equal to the patched RTL::
+reported the same 25 fill cells, 48 nets and no repair as eco_01::
 
    atomic ECO: 25 fill cells removed
    atomic ECO: 48 nets routed again
    atomic ECO: 0 cells added or resized by repair
-   eqcheck: spp_slice netlist proved equivalent to the RTL
+
+The equivalence checker then proved the routed ECO slice's netlist
+(``spp_slice``) equal to the patched RTL.
 
 The sign-off command with the release bars::
 
