@@ -44,10 +44,13 @@ $(SLICE_VIEWS)/spp_slice.lef: $(SLICE_WORK_DIR)/abstract/spp_slice.lef
 
 top-slice-views: $(SLICE_VIEWS)/spp_slice.lef
 
-# Flow settings and hooks, by content
+# Flow settings and hooks, by content. The ECO, which always runs again, and
+# the report and picture scripts are left out.
 TOP_FLOW_INPUTS := $(TOP_RESULTS)/flow_inputs.sha
+TOP_FLOW_FILES = $(filter-out %/bump_sources.toml %/eco.tcl %/picture.tcl %/report_timing.tcl %/clock_report.tcl \
+	%/clock_spoil.tcl,$(sort $(wildcard flow/foglia_spp/*)))
 $(TOP_FLOW_INPUTS): FORCE
-	@$(STAMP) $@ $(filter-out %/bump_sources.toml,$(sort $(wildcard flow/foglia_spp/*))) flow/spp_slice/scan_replace.tcl flow/spp_slice/scan_order.tcl \
+	@$(STAMP) $@ $(TOP_FLOW_FILES) flow/spp_slice/scan_replace.tcl flow/spp_slice/scan_order.tcl \
 		tools/tools.mk $(sort $(wildcard tools/hooks/*))
 
 # Netlist and constraints enter the stock flow as if synthesized there. A new
@@ -141,6 +144,9 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/foglia_spp/$(TOP_ECO_VARIANT)
 TOP_ECO_MARGIN ?= 13
 # Options of the router's own hold repair come from tools/tools.mk.
 TOP_ECO_HOLD_OPTIONS ?=
+# Setup is repaired first with coupling counted twice at SS, as the coupling
+# check counts it, to a margin that covers the extraction's differences.
+TOP_ECO_SETUP_MARGIN ?= 10
 
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -148,7 +154,7 @@ top-eco:
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/foglia_spp/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_IN=$(TOP_RESULTS)/6_final.odb \
 		ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \
-		ECO_HOLD_OPTIONS="$(TOP_ECO_HOLD_OPTIONS)"
+		ECO_HOLD_OPTIONS="$(TOP_ECO_HOLD_OPTIONS)" ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -72,6 +72,7 @@ export SPARE_PIN_KEEPOUT = 5.0
 export SPARE_TIMER_CLOCK = tmr_clk
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export FIRST_SCAN_CHAIN = 32
 export CORE_SCAN_CHAINS = 4
 export TNS_END_PERCENT = 100

@@ -1,4 +1,4 @@
-# Hold ECO on the routed top, in every mode and at both corners
+# Setup and hold ECO on the routed top, in every mode and at both corners
 
 set ::clock_tree_built 1
 set margin $::env(ECO_HOLD_MARGIN)
@@ -65,14 +65,23 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold repair
-# Each mode is repaired in turn on its own case analysis, and all three are
-# timed again once the new cells are routed.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW_DIR)/pre_grt.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Setup repair under the coupling bound
+# At 1.0 ns the egress merge's wide select missed setup by 1.2 ps with
+# coupling counted twice at SS. Cells are sized and swapped in place, with
+# no new buffers, ahead of the hold repair. Capture mode times the same
+# paths as func.
+read_mode func
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap
+
+# Hold repair
+# Each mode is repaired in turn on its own case analysis, and all three are
+# timed again once the new cells are routed.
 unset_dont_use $::env(HOLD_CELLS)
 foreach mode $modes {
   read_mode $mode

@@ -258,7 +258,7 @@ repair_design_helper
 # buffer at 1.0 ns and left the port driving logic directly.
 set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+  if { [regexp {^(input|output)[0-9]+$|^port_input_} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
     lappend port_buffers [$inst getName]
   }
 }
