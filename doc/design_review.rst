@@ -485,3 +485,173 @@ below.
      - low
      - Corrected, and the run is recorded as metal_01.
      - The plan.
+
+Review of the Release 1.5 plan
+------------------------------
+
+The plan of the 1.0 GHz grade was read against the requirements, the
+grade's limits, the locked bench and model, and Release 1.4's records before
+any work started. Its five findings were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The merge would have failed the lock check: the lock holds the
+       grade's two limits files, which no step copied (2 of 9 locked files
+       missing).
+     - medium
+     - The merge commit copies every locked file, merges Release 1.4's
+       three patches and takes the metal-only machinery off the main line.
+     - ``signoff lock`` (LOCK PASS, 9 of 9 files) and CI on the merge
+       commit (CI PASS, 620 s).
+   * - G2
+     - The testbench cannot show "cycle for cycle": it checks latency only
+       where the path is free, so a record sent a cycle later behind a busy
+       slice passes.
+     - high
+     - Every RTL change for speed must be proved equal to Release 1.4's
+       merged RTL by the equivalence checker, or is not taken, or is listed
+       as a difference between the grades. No RTL change was needed
+       (*1.0 GHz timing plan*), so the grade's RTL is Release 1.4's.
+     - ``make equiv-placed`` in CI, and the sign-off command's ``equiv``
+       and ``rtl`` checks in the whole runs of both levels.
+   * - G3
+     - The timestamp's age is 69.6 ns at 1.0 ns against 72.6 ns at 1.25 ns,
+       and the locked bench holds the 800 MHz constants, so an age up to
+       4 ns past the grade's bound passes.
+     - medium
+     - The bound is given for each grade, and an own simulation of the
+       crossing checks it at 1.0 ns.
+     - ``make timestamp-age`` and ``make timestamp-age-bad`` in CI.
+   * - G4
+     - The floorplan check's window (47.1 to 49.1%) left about 47 um2 for
+       speed fixes, so CI would fail on the first placement that added
+       repair.
+     - medium
+     - The window is derived again from the outline (47.1 to 51.7%) in the
+       grade's first commit.
+     - ``make slice-check`` in CI.
+   * - G5
+     - ``ID``'s low byte was defined as the count of metal-only revisions,
+       yet the new die must read 01 like the 800 MHz part.
+     - medium
+     - The byte is the revision of the block's function; the grade is told
+       apart by the NIC's device identification.
+     - *Foglia-SPP interface* and *Integration notes*; the ``registers``
+       bench run at 1.0 ns in CI.
+
+The plan of fixes (*1.0 GHz timing plan*) was reviewed after the trial with
+the specification and the plan only. The reviewer worked the cases below
+through it by arithmetic on the plan's own figures and Release 1.4's
+records, and found the timestamp and ``ID`` text, the port budgets, the
+outline and die, the IR scaling, the SLVT share and the equivalence
+argument to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``out_tready`` into the egress merge was measured with ideal clocks,
+       while the merge's clock gate gets its clock 162 ps early: 76.0 - 162
+       = -86 ps expected once the tree is built.
+     - high
+     - Every class is also measured on the built tree. There the class
+       keeps +57.2 ps with the gate's early clock counted, so no change to
+       the gate or its enable is made.
+     - ``make timing-classes CLASS_STAGE=4_cts`` (trial_1000_02); the
+       sign-off command's gating and setup checks; ``make coupling``.
+   * - H2
+     - Setup repair acts only below 0 ps, so removing ``rst_n``'s buffer
+       showed a negative path from ``rst_n`` that no class recorded; keeping
+       the buffer could make that path worse.
+     - high
+     - The path is the test-mode reset under its one-period bound, timed in
+       the flow mode with ``test_mode`` free. Sign-off times it in capture
+       mode, where ``rst_n`` to ``out_tvalid`` keeps +125 ps with the
+       buffer removed; the buffer is kept, as the electrical check requires.
+     - The sign-off command's ``slack`` (capture mode) and ``electrical``
+       checks of the top.
+   * - H3
+     - The match-and-stall row measured the port path into the slice's
+       credit buffer, not the one-cycle loop to the input buffer and the
+       accept flops.
+     - medium
+     - The loop is measured at its ends: the input buffer's and the hold
+       queue's registers.
+     - ``make timing-classes`` (``stall_input_buffer``,
+       ``park_hold_queue``).
+   * - H4
+     - Egress was +6.9 ps placed with ideal clocks, and the top's port skew
+       of about 9 ps would take it below 0.
+     - medium
+     - Measured on the built tree (+87.0 ps) and after routing.
+     - ``make timing-classes CLASS_STAGE=4_cts``; the sign-off command's
+       output setup check.
+   * - H5
+     - Keeping every port buffer out of setup repair also stops the repair
+       from sizing them on the tightest port classes.
+     - medium
+     - Kept, since every port class is positive on the tree (ingress
+       +28.1 ps the least) and the electrical check needs the buffers. A
+       narrower guard (removal only) is the fix if a port class goes
+       negative.
+     - ``make timing-classes CLASS_STAGE=4_cts``; sign-off ``slack``.
+   * - H6
+     - The PSN class was taken to the slots' ``psn_q`` from anywhere, and
+       its 1.25 ns figure (+241.6 ps placed) did not match the records'
+       +115.3 ps; the top had no row for its worst path.
+     - medium
+     - The class runs from ``c_expected_psn`` to ``psn_q``, the write-back
+       and worst-of-all rows are added at both levels, and the built tree
+       is reported, where the chain reads +113.8 ps at 1.25 ns.
+     - ``make timing-classes`` at both stages.
+   * - H7
+     - The window's growth factor (2.4%) was not derived from named runs,
+       and the check's comment still gave 11%.
+     - medium
+     - The factor is taken from Release 1.4's rebuilt slice (2.3%) and the
+       trial (2.4%), and the comment gives both.
+     - ``make slice-check`` in CI; routed utilization in the run records.
+   * - H8
+     - The timestamp simulation failed only with two added synchronizer
+       stages: one stage gives an age of 69.0 ns against 69.6 ns.
+     - medium
+     - Each handshake is also held to the interface's 8T + 8t (59.2 ns at
+       1.0 ns), which one added stage breaks (64.0 ns). A stage added only
+       on the core's side still passes every stated bound (56.2 ns age),
+       which is listed as a weakness.
+     - ``make timestamp-age-bad`` (one stage) in CI.
+   * - H9
+     - The SLVT shares named no run and did not say that spares are left
+       out.
+     - low
+     - The plan names the run and the count.
+     - ``make vt-share-final``.
+   * - H10
+     - The specification's floorplan section gave 46.6 to 48.6%, neither
+       grade's window.
+     - low
+     - Both windows are stated there once.
+     - Reading against ``scripts/check_floorplan.tcl``.
+   * - H11
+     - The grade's targets lacked "every own check of Release 1.4".
+     - low
+     - A row in the targets, and the own checks listed with their targets,
+       modes and corners.
+     - ``make signoff`` and CI.
+   * - H12
+     - The plan quoted a command of the synthesis tool.
+     - low
+     - Rephrased.
+     - A search of the files outside ``tools/``.
