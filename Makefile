@@ -93,8 +93,8 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
 
 # Speed grade: the sign-off configurations of the 1.0 GHz grade
 GRADE := 1000
-SLICE_CONFIG := spp_slice_$(GRADE)
-TOP_CONFIG := foglia_spp_$(GRADE)
+SLICE_SIGNOFF := spp_slice_$(GRADE)
+TOP_SIGNOFF := foglia_spp_$(GRADE)
 
 # Physical flows, from mk/spp_slice.mk and mk/foglia_spp.mk
 .PHONY: slice slice-place top
@@ -146,18 +146,18 @@ vt-share:
 # Sign-off checks of the sources
 .PHONY: check-design
 check-design:
-	signoff run signoff/$(SLICE_CONFIG).toml --only lock,design,bench --out build/ci/$(SLICE_CONFIG)-bench
-	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench,mutants --out build/ci/$(TOP_CONFIG)-bench
+	signoff run signoff/$(SLICE_SIGNOFF).toml --only lock,design,bench --out build/ci/$(SLICE_SIGNOFF)-bench
+	signoff run signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,mutants --out build/ci/$(TOP_SIGNOFF)-bench
 
 # Constraints and taps before routing
 .PHONY: early early-slice early-top
 early: early-slice early-top
 
 early-slice: slice-place
-	signoff run signoff/$(SLICE_CONFIG).toml --early $(SLICE_PLACED_DEF) --out build/signoff-early/$(SLICE_CONFIG)
+	signoff run signoff/$(SLICE_SIGNOFF).toml --early $(SLICE_PLACED_DEF) --out build/signoff-early/$(SLICE_SIGNOFF)
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_NETLIST) --out build/signoff-early/$(TOP_CONFIG)
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_NETLIST) --out build/signoff-early/$(TOP_SIGNOFF)
 
 # Continuous integration
 .PHONY: ci
@@ -201,9 +201,9 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) slice-abstract
 	$(MAKE) top-final top-eco
-	signoff run signoff/$(SLICE_CONFIG).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SLICE_SIGNOFF).toml $(SIGNOFF_FLAGS)
 	status=0; \
-	signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

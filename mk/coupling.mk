@@ -11,8 +11,8 @@ COUPLING_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
 
 # The sign-off runs' extractions, in which CORNER stands for SS or FF, and the
 # rules that they were extracted with
-COUPLING_SLICE_SPEF ?= build/signoff/$(SLICE_CONFIG)/parasitics/CORNER.spef
-COUPLING_TOP_SPEF ?= build/signoff/$(TOP_CONFIG)/parasitics/CORNER.spef
+COUPLING_SLICE_SPEF ?= build/signoff/$(SLICE_SIGNOFF)/parasitics/CORNER.spef
+COUPLING_TOP_SPEF ?= build/signoff/$(TOP_SIGNOFF)/parasitics/CORNER.spef
 COUPLING_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 COUPLING_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 

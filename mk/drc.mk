@@ -7,8 +7,8 @@ DRC_SLICE_SEEDS ?= 2 3 4
 DRC_TOP_SEEDS ?= 2 3 4 5 6 7
 DRC_CORES ?= 4
 # The configurations whose own whole runs are the base draws
-DRC_SLICE ?= $(SLICE_CONFIG)
-DRC_TOP ?= $(TOP_CONFIG)
+DRC_SLICE ?= $(SLICE_SIGNOFF)
+DRC_TOP ?= $(TOP_SIGNOFF)
 
 .PHONY: drc-seeds-slice drc-seeds-top drc-coverage
 

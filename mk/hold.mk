@@ -29,8 +29,8 @@ HOLD_WINDOW ?= 50
 # The sign-off extraction is read as the coupling check reads it at FF, with
 # coupling left out (make coupling): hold repair must meet that bound.
 HOLD_COUPLING ?= 0
-HOLD_SLICE_SPEF ?= $(PROJECT_ROOT)/build/signoff/$(SLICE_CONFIG)/parasitics/FF.spef
-HOLD_TOP_SPEF ?= $(PROJECT_ROOT)/build/signoff/$(TOP_CONFIG)/parasitics/FF.spef
+HOLD_SLICE_SPEF ?= $(PROJECT_ROOT)/build/signoff/$(SLICE_SIGNOFF)/parasitics/FF.spef
+HOLD_TOP_SPEF ?= $(PROJECT_ROOT)/build/signoff/$(TOP_SIGNOFF)/parasitics/FF.spef
 
 .PHONY: hold-margin hold-margin-slice hold-margin-top
 hold-margin: hold-margin-slice hold-margin-top

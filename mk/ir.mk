@@ -4,8 +4,8 @@
 
 IR_SCALE ?= 1.25
 IR_OUT ?= build/ir
-IR_SLICE_RUN ?= build/signoff/$(SLICE_CONFIG)/ir
-IR_TOP_RUN ?= build/signoff/$(TOP_CONFIG)/ir
+IR_SLICE_RUN ?= build/signoff/$(SLICE_SIGNOFF)/ir
+IR_TOP_RUN ?= build/signoff/$(TOP_SIGNOFF)/ir
 IR_TOP_DEF ?= build/pnr/foglia_spp/results/asap7/foglia_spp/eco/6_final.def
 
 .PHONY: ir-maps ir-maps-bad

@@ -3,7 +3,7 @@
 
 OVER_BLOCK_WORK := build/overblock
 OVER_BLOCK_DB ?= build/pnr/foglia_spp/results/asap7/foglia_spp/eco/6_final.odb
-OVER_BLOCK_SPEF ?= build/signoff/$(TOP_CONFIG)/parasitics/SS.spef
+OVER_BLOCK_SPEF ?= build/signoff/$(TOP_SIGNOFF)/parasitics/SS.spef
 OVER_BLOCK_SDC ?= constraints/foglia_spp.sdc
 OVER_BLOCK_SLICE_LIB ?= build/pnr/foglia_spp/slice_views/spp_slice_slow.lib
 OVER_BLOCK_BLOCKS ?= u_slice_0 u_slice_1 u_slice_2 u_slice_3
