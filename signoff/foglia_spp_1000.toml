@@ -113,45 +113,45 @@ from = ["scan_en", "test_mode"]
 reason = "test pins held by the tester for a whole mode"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
 # Review cases put back into the top, each caught by the bench run that covers it
 [[fault]]
 patch = "tests/faults/r1_ingress_credits.patch"
-fails = "bench:run/test=backlog"
+fails = "bench:run/test=backlog,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/r3_staging_reset.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/r4_commit_barrier.patch"
-fails = "bench:run/test=key_order"
+fails = "bench:run/test=key_order,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/s1_quiet_requests.patch"
-fails = "bench:run/test=key_order"
+fails = "bench:run/test=key_order,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/slot_check.patch"
-fails = "bench:run/test=key_order"
+fails = "bench:run/test=key_order,period_ns=1.0"
 
 # Hand mutants of the orphan-half term of Release 1.4, which the mutant draw
 # did not reach: each must fail the registers run.
 [[fault]]
 patch = "tests/faults/eco14_error_dropped.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=registers,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/eco14_error_over_empty.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=registers,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/eco14_barrier_release.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=registers,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/eco14_revision_zero.patch"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=registers,period_ns=1.0"

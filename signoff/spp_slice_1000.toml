@@ -121,41 +121,41 @@ from = ["scan_en", "test_mode"]
 reason = "test pins held by the tester for a whole mode"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
 # Review cases put back into the slice, each caught by the bench run that covers it
 [[fault]]
 patch = "tests/faults/r1_egress_credits.patch"
-fails = "bench:run/test=backlog"
+fails = "bench:run/test=backlog,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/r2_key_credit.patch"
-fails = "bench:run/test=key_order"
+fails = "bench:run/test=key_order,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/s2_upper_qpn.patch"
-fails = "bench:run/test=qpn_fault"
+fails = "bench:run/test=qpn_fault,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/s3_fault_mark.patch"
-fails = "bench:run/test=qpn_fault"
+fails = "bench:run/test=qpn_fault,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/model_credit_span.patch"
-fails = "bench:run/test=psn_window"
+fails = "bench:run/test=psn_window,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/model_whole_qpn.patch"
-fails = "bench:run/test=qpn_fault"
+fails = "bench:run/test=qpn_fault,period_ns=1.0"
 
 # Mutants of the atomic length term (from Release 1.2), which the mutant draw
 # did not reach: each must fail the run that was written for the rule.
 [[fault]]
 patch = "tests/faults/eco_length_at_most.patch"
-fails = "bench:run/test=atomic_length"
+fails = "bench:run/test=atomic_length,period_ns=1.0"
 
 [[fault]]
 patch = "tests/faults/eco_length_head_slot.patch"
-fails = "bench:run/test=atomic_length"
+fails = "bench:run/test=atomic_length,period_ns=1.0"
