@@ -61,3 +61,8 @@ mutants_05,both,mutant_draws,,,,,,
 release_05,spp_slice,signoff_release,115.3,0.0,10.9,0,0,3015
 release_05,foglia_spp,signoff_release,131.0,0.0,11.4,0,0,4441
 drc_05,foglia_spp,drc_draws,,,,,0,
+rebuild_14_01,both,rebuild,,,,,,
+trial_1000_01,spp_slice,signoff_partial,58.5,0.0,10.2,0,0,
+trial_1000_01,foglia_spp,signoff_partial,40.5,0.0,7.7,0,0,
+trial_1000_02,foglia_spp,eco_coupled,12.2,0.0,13.1,0,0,
+mutants_06,both,mutant_draws,,,,,,
