@@ -567,7 +567,7 @@ argument to hold.
        = -86 ps expected once the tree is built.
      - high
      - Every class is also measured on the built tree. There the class
-       keeps +57.2 ps with the gate's early clock counted, so no change to
+       keeps +56.1 ps with the gate's early clock counted, so no change to
        the gate or its enable is made.
      - ``make timing-classes CLASS_STAGE=4_cts`` (trial_1000_02); the
        sign-off command's gating and setup checks; ``make coupling``.
@@ -595,7 +595,7 @@ argument to hold.
      - Egress was +6.9 ps placed with ideal clocks, and the top's port skew
        of about 9 ps would take it below 0.
      - medium
-     - Measured on the built tree (+87.0 ps) and after routing.
+     - Measured on the built tree (+79.2 ps) and after routing.
      - ``make timing-classes CLASS_STAGE=4_cts``; the sign-off command's
        output setup check.
    * - H5
@@ -603,7 +603,7 @@ argument to hold.
        from sizing them on the tightest port classes.
      - medium
      - Kept, since every port class is positive on the tree (ingress
-       +28.1 ps the least) and the electrical check needs the buffers. A
+       +10.8 ps the least) and the electrical check needs the buffers. A
        narrower guard (removal only) is the fix if a port class goes
        negative.
      - ``make timing-classes CLASS_STAGE=4_cts``; sign-off ``slack``.

@@ -91,42 +91,42 @@ counts under 0 and under -50 ps are 0 in every row.
      - +373.9
      - +142.9
      - +104.0
-     - +28.1
+     - +10.8
    * - top
      - egress
      - to ``out_tdata``, ``out_tvalid``
      - +161.7
      - +15.4
      - +221.1
-     - +87.0
+     - +79.2
    * - top
      - ``out_tready`` into the egress merge and its clock gate
      - from ``out_tready``
      - +211.7
      - +76.2
      - +120.8
-     - +57.2
+     - +56.1
    * - top
      - key crossbar
      - to the key table's registers
      - +310.4
      - +225.8
      - +285.6
-     - +98.8
+     - +98.7
    * - top
      - stall across the ingress width
      - to ``in_tready``
      - +253.3
      - +81.5
      - +216.9
-     - +59.8
+     - +53.3
    * - top
      - worst of all
      -
      - +161.7
      - +15.4
      - +104.0
-     - +28.1
+     - +10.8
 
 The period is 250 ps shorter, but on the built tree the PSN window chain
 lost only 66 ps and the completion readout 74 ps. Synthesis maps for the
@@ -138,7 +138,7 @@ whole slice (5,054.7 against 5,065.3 um2). The top's ingress class is its
 worst on the tree. Its budget is fixed in picoseconds (560 ps outside), so
 the block keeps 403 ps for the port's buffer, the fork into the decode and
 the register, and the tree's arrival at those registers against the mean.
-``out_tready`` into the merge's clock gate keeps +57.2 ps on the tree, with
+``out_tready`` into the merge's clock gate keeps +56.1 ps on the tree, with
 the gate's early clock pin counted.
 
 Fixes
