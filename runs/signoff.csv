@@ -17,6 +17,24 @@ foglia_spp,setup_slack_ns,0.131016
 foglia_spp,synth_cells,17001
 foglia_spp,timed_endpoints,54153
 foglia_spp,wire_length_um,497766
+foglia_spp_1000,bench_cycles,5644
+foglia_spp_1000,bench_events_per_kcycle,1000
+foglia_spp_1000,bench_slice_events_per_kcycle,500
+foglia_spp_1000,bench_workload_from_ns,583
+foglia_spp_1000,bench_workload_to_ns,2583
+foglia_spp_1000,cell_area_um2,4536.6
+foglia_spp_1000,core_area_um2,27606.6
+foglia_spp_1000,die_area_um2,81954.1
+foglia_spp_1000,excepted_endpoints,2854
+foglia_spp_1000,exceptions,10
+foglia_spp_1000,hold_slack_ns,0.011007
+foglia_spp_1000,max_delays_ns,17.4
+foglia_spp_1000,period_ns,1
+foglia_spp_1000,power_mw,121.101
+foglia_spp_1000,setup_slack_ns,0.019946
+foglia_spp_1000,synth_cells,17210
+foglia_spp_1000,timed_endpoints,54154
+foglia_spp_1000,wire_length_um,498136
 foglia_spp_eco,bench_cycles,5644
 foglia_spp_eco,bench_events_per_kcycle,1000
 foglia_spp_eco,bench_slice_events_per_kcycle,500
@@ -52,6 +70,23 @@ spp_slice,setup_slack_ns,0.115262
 spp_slice,synth_cells,12699
 spp_slice,timed_endpoints,33720
 spp_slice,wire_length_um,118183
+spp_slice_1000,bench_cycles,5644
+spp_slice_1000,bench_events_per_kcycle,1000
+spp_slice_1000,bench_slice_events_per_kcycle,500
+spp_slice_1000,bench_workload_from_ns,583
+spp_slice_1000,bench_workload_to_ns,2583
+spp_slice_1000,cell_area_um2,3005.14
+spp_slice_1000,core_area_um2,11795.1
+spp_slice_1000,die_area_um2,12282
+spp_slice_1000,excepted_endpoints,0
+spp_slice_1000,exceptions,2
+spp_slice_1000,hold_slack_ns,0.010219
+spp_slice_1000,period_ns,1
+spp_slice_1000,power_mw,22.2876
+spp_slice_1000,setup_slack_ns,0.058544
+spp_slice_1000,synth_cells,12411
+spp_slice_1000,timed_endpoints,33720
+spp_slice_1000,wire_length_um,116881
 spp_slice_eco,bench_cycles,5644
 spp_slice_eco,bench_events_per_kcycle,1000
 spp_slice_eco,bench_slice_events_per_kcycle,500
