@@ -145,8 +145,11 @@ TOP_ECO_MARGIN ?= 13
 # Options of the router's own hold repair come from tools/tools.mk.
 TOP_ECO_HOLD_OPTIONS ?=
 # Setup is repaired first with coupling counted twice at SS, as the coupling
-# check counts it, to a margin that covers the extraction's differences.
-TOP_ECO_SETUP_MARGIN ?= 10
+# check counts it. The flow's extraction finds less coupling than the
+# sign-off one on long nets: scan_in[2]'s path into u_slice_0 kept +16.8 ps
+# there and -19.6 ps in the coupling check (signoff_1000_01), 36.4 ps apart,
+# so the margin is 40 ps.
+TOP_ECO_SETUP_MARGIN ?= 40
 
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)

@@ -73,10 +73,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Setup repair under the coupling bound
 # At 1.0 ns the egress merge's wide select missed setup by 1.2 ps with
-# coupling counted twice at SS. Cells are sized and swapped in place, with
-# no new buffers, ahead of the hold repair. Capture mode times the same
-# paths as func.
+# coupling counted twice at SS, and long nets into the slices lost more in
+# the sign-off extraction than here. Cells are sized and swapped in place,
+# port buffers included, with no new buffers, ahead of the hold repair.
+# Capture mode times the same paths as func.
 read_mode func
+unset_dont_touch [get_cells -quiet {input* output* port_input_*}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap
 
 # Hold repair
