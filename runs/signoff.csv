@@ -22,7 +22,7 @@ foglia_spp_1000,bench_events_per_kcycle,1000
 foglia_spp_1000,bench_slice_events_per_kcycle,500
 foglia_spp_1000,bench_workload_from_ns,583
 foglia_spp_1000,bench_workload_to_ns,2583
-foglia_spp_1000,cell_area_um2,4536.6
+foglia_spp_1000,cell_area_um2,4533.83
 foglia_spp_1000,core_area_um2,27606.6
 foglia_spp_1000,die_area_um2,81954.1
 foglia_spp_1000,excepted_endpoints,2854
@@ -30,11 +30,11 @@ foglia_spp_1000,exceptions,10
 foglia_spp_1000,hold_slack_ns,0.011007
 foglia_spp_1000,max_delays_ns,17.4
 foglia_spp_1000,period_ns,1
-foglia_spp_1000,power_mw,121.101
-foglia_spp_1000,setup_slack_ns,0.019946
+foglia_spp_1000,power_mw,121.102
+foglia_spp_1000,setup_slack_ns,0.032644
 foglia_spp_1000,synth_cells,17210
 foglia_spp_1000,timed_endpoints,54154
-foglia_spp_1000,wire_length_um,498136
+foglia_spp_1000,wire_length_um,497913
 foglia_spp_eco,bench_cycles,5644
 foglia_spp_eco,bench_events_per_kcycle,1000
 foglia_spp_eco,bench_slice_events_per_kcycle,500
