@@ -840,6 +840,10 @@ Open items
   makes 438 of 868 windows (50.5%) checked on one GDS or the other. The
   slice's GDS is Release 1.3's (64 of 126 windows in drc_04). The rest of
   each die is unchecked, and the SRAMs are checked only as their LEF pins.
+  Four further draws on Release 1.4's GDS, rebuilt from its commit with
+  release_05's shapes (seeds 5 to 8, rebuild_14_01), reached no verdict on
+  any of the five windows: two lists held none of them, and the two that
+  held 17 16 and 20 19 were stopped unfinished. The five stay open.
 * The slice's mutant draw of seed 5 catches 25 of 30 over all modules
   (83.3%, bar 85%); its survivors and those of the other late draws are
   listed in mutants_05 and answered in the next release. Long counters
@@ -860,3 +864,137 @@ Open items
   current density, Liberty of func mode only.
 * Not run for this release: noise and glitch analysis, ``make model`` (the
   protocol models hold neither the register unit nor key-table writes).
+
+Release 1.5
+===========
+
+Release 1.5 is the 1.0 GHz speed grade of the block: Release 1.4's
+function, cycle for cycle, laid out anew with a 1.0 ns core clock on the
+same slice outline, die, bump array and floorplan, with new masks on every
+layer (*Foglia-SPP specification*, section "Speed grades"). The 800 MHz
+grade stays Release 1.4, rebuilt from its commit 59093f1. The RTL is
+Release 1.4's, with its three patches merged into ``rtl/``, ``tb/`` and
+``model/``; the bench and the reference model are the locked copies, so no
+change made for speed could change what the bench expects. Release 1.5 is
+commit 35bd1f1, signed off at both levels in release_06.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - Release 1.4's patches merged, the locked files copied (the grade's
+       two limits files too), the metal-only machinery taken off the main
+       line, and the orphan-half term's hand mutants rewritten as faults of
+       the 1.0 GHz top configuration
+     - One main line for the new die; Release 1.4 is rebuilt from its own
+       commit
+     - ``rtl/``, ``tb/``, ``model/``, ``signoff/``, ``tests/faults/``
+   * - A 1.0 ns core clock, the slice's port budget of 713 ps outside, the
+       grade's sign-off configurations, every bench run at
+       ``+period_ns=1.0``
+     - The grade's targets; the top's port budgets stay in picoseconds
+     - ``constraints/``, ``signoff/*_1000.toml``, ``design.json``,
+       ``designs/spp_slice.json``
+   * - Synthesis at the grade's period, no RTL change
+     - Synthesis builds the faster carry of the PSN window by itself; every
+       class of paths was positive at placement and on the built tree
+     - *1.0 GHz timing plan*
+   * - The top's capacitance margin, its port buffers kept and put back,
+       and setup repaired under the coupling bound in the routed top's ECO
+     - Release 1.3's open item (no margin at the top); ``rst_n``'s buffer
+       removed by placement; the egress merge's select 1.2 ps short with
+       coupling counted
+     - ``flow/foglia_spp/config.mk``, ``post_place.tcl``, ``post_cts.tcl``,
+       ``eco.tcl``
+   * - The floorplan check's window derived again (47.1 to 51.7%)
+     - Routing adds 2.4% now, not Release 1.0's 11%
+     - ``scripts/check_floorplan.tcl``
+   * - The timestamp's age and handshake bounds per grade, and an own
+       simulation of the crossing at both periods
+     - The locked bench holds the 800 MHz bounds
+     - *Foglia-SPP interface*, ``tests/timestamp/``, ``mk/timestamp.mk``
+   * - ``ID``'s low byte redefined as the revision of the block's function
+     - Both dies read 0x0000_5350_5000_0101
+     - *Foglia-SPP interface*, *Integration notes*
+   * - The timing classes, placed and on the built tree
+     - The plan of fixes by class
+     - ``make timing-classes``, ``scripts/timing/classes.tcl``
+   * - A level's layout is redone when its flow settings or hooks change by
+       content
+     - A changed setting had left every stage up to date
+     - ``mk/spp_slice.mk``, ``mk/foglia_spp.mk``
+   * - The reviews of the grade's plan (G1 to G5) and of the plan of fixes
+       (H1 to H12)
+     -
+     - ``doc/design_review.rst``
+
+Runs that sign it off
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - release_06
+     - From a clean clone of the release commit, beside the locked limits,
+       with an empty build folder and ``HOME``, ``make signoff
+       SIGNOFF_FLAGS=--release`` built both levels of the grade and gave
+       SIGNOFF PASS at both levels of the grade (``spp_slice_1000``: 30
+       passed; ``foglia_spp_1000``: 31 passed); every own check passed,
+       and ``make views`` built and checked the views.
+   * - signoff_1000_01, signoff_1000_02
+     - The whole runs with ``--record`` on the working build, the coupling
+       miss that the first found and the ECO margin that mended it.
+   * - drc_06
+     - Further DRC draws on the release run's GDS of both levels, past half
+       of each die.
+   * - trial_1000_01, trial_1000_02
+     - The trial at 1.0 ns and the layout with the plan's fixes, with the
+       timing classes placed and on the built tree.
+   * - mutants_06
+     - Seeds 2 to 5 at both levels on the grade's bench.
+   * - rebuild_14_01
+     - Release 1.4 rebuilt from its commit without the lock beside it,
+       with release_05's DEF MD5s.
+
+Figures
+-------
+
+Setup at SS +58.5 ps at the slice, +32.6 ps at the top and +33.3 ps flat;
+hold at FF +10.2, +11.0 ps and +10.2 ps; with the coupling bound, setup
++24.8 ps, +18.5 ps and +14.4 ps and hold +7.3 ps, +1.4 ps and
++1.4 ps; skew 25.4 and 26.9 ps; IR drop 2.160% with both levels
+added at 1.25 times peak; power 22.29 mW and 121.10 mW; hold cells 1,422 and
+824 and 58.1 um2; SLVT 2.3% and 1.0%; placed cells 15,746 and 24,755 with clock, hold and repair buffers, spares and ties; 17,210 at synthesis.
+Mutants of the default draws: slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20;
+faults 8 of 8 and 9 of 9.
+
+Open items
+----------
+
+* DRC of the grade's GDS: only each release run's own draw (36 of the
+  slice's 126 windows, TOP_DRC of the top's 868) is checked. Draws past half
+  of each die, as drc_04, were not run in this release.
+* The slice's mutant draw of seed 5 catches 25 of 30 (83.3%, bar 85%), as
+  in Release 1.4; the bench is locked, so its survivors and those of the
+  other draws stay listed with the tests that they need (mutants_06).
+* Release 1.4's five DRC windows beside its change (14 19, 15 19, 17 16,
+  19 19, 20 19) are still not checked on its GDS. Four draws were started on
+  the rebuilt GDS (seeds 5 to 8): two were stopped once their window lists
+  showed none of the five, and the two whose lists held 17 16 and 20 19
+  were stopped with them by mistake, unfinished (rebuild_14_01).
+* The timestamp simulation refuses an added synchronizer stage on the
+  timer side, not one added only on the core side, which every bound that
+  the specification states still allows (*Foglia-SPP specification*,
+  "Verification").
+* Release 1.3's and 1.4's open items that this release did not address
+  stand: spare flops without dont_touch, ``+seed`` without effect on the
+  bench, the typical-only SRAM views, current density, Liberty of func mode
+  only.
+* Not run for this release: noise and glitch analysis, ``make model``.

@@ -29,3 +29,29 @@ the clock. With those time stamps set to zero, both files hash to
 4a50b39474ae0463388c056b3d0819d985aad6f70f1fdb5a88672eb0cddb1fbb. The
 rebuilt GDS is therefore release_05's in every record but the time stamps,
 and a DRC draw on it checks release_05's shapes.
+
+DRC draws on the rebuilt GDS
+----------------------------
+
+drc_05 left five windows beside the change unchecked on Release 1.4's GDS
+(14 19, 15 19, 17 16, 19 19 and 20 19). Seed 4's window list, clipped in
+drc_05 before it was stopped, holds none of them. Four draws were started
+on the rebuilt GDS in its clone, at five threads each, each into a folder
+of its own::
+
+   signoff run signoff/foglia_spp_eco.toml --only drc --seed N -j 5 --out build/drc/foglia_spp_eco_seedN
+
+A draw clips all of its 174 windows before the deck runs on any, so its list
+is known within minutes. Seeds 5 and 6 started at 22:19; seed 5's list held
+none of the five and it was stopped at 22:29. Seeds 7 and 8 started at
+22:29; seed 7's list held none of the five and it was stopped at 22:38.
+Seed 6's list held 17 16 and seed 8's held 20 19, but both were stopped with
+the others by mistake: each pair had been started from one shell and shared
+its process group, so stopping one stopped both. Seed 6 had finished 15 of
+its 174 windows and seed 8 six, and neither reached the deck's verdict, so
+the four draws count for nothing. Together their lists held only two of the
+five windows, so even finished they would have left 14 19, 15 19 and 19 19
+open. The five windows stay unchecked on Release 1.4's GDS: the plan for
+this grade allowed at most four draws on the rebuilt GDS, and all four were
+spent. The windows are listed as open in Release 1.4's record and in
+Release 1.5's open items.

@@ -66,3 +66,9 @@ trial_1000_01,spp_slice,signoff_partial,58.5,0.0,10.2,0,0,
 trial_1000_01,foglia_spp,signoff_partial,40.5,0.0,7.7,0,0,
 trial_1000_02,foglia_spp,eco_coupled,12.2,0.0,13.1,0,0,
 mutants_06,both,mutant_draws,,,,,,
+signoff_1000_01,spp_slice,signoff_record,58.5,0.0,10.2,0,0,3005
+signoff_1000_01,foglia_spp,signoff_record,19.9,0.0,11.0,0,0,4537
+signoff_1000_02,spp_slice,signoff_record,58.5,0.0,10.2,0,0,3005
+signoff_1000_02,foglia_spp,signoff_record,32.6,0.0,11.0,0,0,4534
+release_06,spp_slice,signoff_release,58.5,0.0,10.2,0,0,3005
+release_06,foglia_spp,signoff_release,32.6,0.0,11.0,0,0,4534
