@@ -93,15 +93,51 @@ is constrained for a BUFx4 driver and a load of 4 fF.
 The block routes signals up to M7 and uses M8 and M9 for its power grid, so
 nothing of the chip may be routed over it.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same pins, floorplan, bumps,
+grid and behaviour in core-clock cycles: the 800 MHz grade (Release 1.4,
+``clk`` at 1.25 ns) and the 1.0 GHz grade (Release 1.5, ``clk`` at 1.0 ns).
+The two dies are laid out separately, so every view of the hand-off is the
+grade's own. These notes give the 1.0 GHz grade's figures; the 800 MHz
+grade's are in Release 1.4's notes at its commit. What the integrator sees
+differently in the 1.0 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 800 MHz grade
+   * - Port budgets outside the block
+     - the same in picoseconds (ingress 560 ps, egress 625 ps), so the
+       block keeps 403 ps and 338 ps of each port path
+     - 653 ps and 588 ps kept
+   * - Timing views
+     - Liberty of each corner from the 1.0 GHz layout, with its own
+       clock-to-output and setup figures; the resolved SDC of each mode at
+       1.0 ns
+     - the same files from Release 1.4's layout
+   * - Power, the sign-off runs' workload at the grade's period
+     - slice 22.29 mW, top 121.10 mW with its four slices (signoff_1000_02)
+     - slice 17.97 mW, top 97.73 mW
+   * - Static IR drop at 1.25 times peak, both levels added
+     - 2.160% (VSS, at ``u_slice_1``; signoff_1000_02)
+     - 1.677%
+   * - Timestamp age bound
+     - 69.6 ns (73.6 ns through a register read)
+     - 72.6 ns (77.6 ns)
+
 Clocks
 ------
 
-============= ========= ================ ==================================
+============= ========= ================ ======================================================
 Clock         Period    Shift period     Source
-============= ========= ================ ==================================
-``clk``       1.25 ns   10 ns            core clock of the port
+============= ========= ================ ======================================================
+``clk``       1.0 ns    10 ns            core clock of the port (1.25 ns in the 800 MHz grade)
 ``tmr_clk``   6.4 ns    10 ns            156.25 MHz timer reference
-============= ========= ================ ==================================
+============= ========= ================ ======================================================
 
 The two clocks are asynchronous to each other. The timestamp and the timer
 domain's reset state cross inside the block, and nothing else crosses between
@@ -423,11 +459,11 @@ open.
 
 The slice's ports are described in *Slice partition ports*. Every port
 other than the clock and the test pins is registered on both sides of the
-boundary. The slice's constraints give the outside 963 ps of every such port,
-which leaves the slice 250 ps of the 1,250 ps period after the 37 ps of setup
-uncertainty. The minimum outside delay of each such input is 25 ps, the
-clock-to-output of the kit's fastest scan flop at FF with the early derate:
-a design that drives the slice's inputs from anything faster than a register
+boundary. The slice's constraints give the outside 713 ps of every such port,
+which leaves the slice 250 ps of the 1,000 ps period after the 37 ps of setup
+uncertainty (963 ps of 1,250 ps in the 800 MHz grade). The minimum
+outside delay of each such input is 25 ps, the clock-to-output of the kit's
+fastest scan flop at FF with the early derate: a design that drives the slice's inputs from anything faster than a register
 clocked at the mean arrival must keep that much before the pin, and the
 slice's Liberty views hold it to it. The scan ports get 40% of the period
 outside, with a minimum of zero.
@@ -453,21 +489,11 @@ Their data inputs are tied, so after the first clock they hold 0 and add
 nothing to the functional state. Gate outputs are left open.
 
 A metal-only change on the released databases follows the procedure in
-*Spare cells* ("A metal-only change"). Release 1.4 ran it on the top: three
-spares of clusters ``c25`` and ``c26`` were joined to the register unit,
-the wiring of the eleven nets whose pins moved was cut back to the pins they
-keep, and only stubs and new nets were routed, on M2 to M4, with every other
-wire held. The masks M1, V1, M2, V2, M3, V3 and M4 change, and every cell,
-its place, the fill, the slices and M5 and above stay as in Release 1.3.
-The result is judged by the sign-off command with a ``[frozen]`` table
-against Release 1.3's DEF. A slice fix is followed by the top's sign-off on
-the new slice views.
-
-Of the hand-off views (*Hand-off views* below), Release 1.4 changes the top's
-GDS, its netlist, its parasitics and its Liberty views. The top's LEF and
-its resolved SDC of each mode are byte for byte Release 1.3's, and so is
-every slice view but the parasitics, which differ only in their date line,
-and the GDS, which is equal shape for shape (release_05).
+*Spare cells* ("A metal-only change"). Release 1.4 ran it on the 800 MHz
+top: three spares of clusters ``c25`` and ``c26`` were joined to the
+register unit, and only the M1 to M4 and V1 to V3 masks changed. The 1.0 GHz
+grade is laid out anew with that fix in its RTL, so all of its spares are
+free. A slice fix is followed by the top's sign-off on the new slice views.
 
 Hand-off views
 --------------
@@ -475,8 +501,7 @@ Hand-off views
 ``make views`` builds the views of both levels into ``build/views/spp_slice``
 and ``build/views/foglia_spp``, and then checks them. It reads the routed
 slice and the views written from it for the top, the top after its hold
-ECO and Release 1.4's metal-only change, and the parasitics of both levels'
-sign-off runs. It reads nothing
+ECO, and the parasitics of both levels' sign-off runs. It reads nothing
 outside the checkout but the installed tools and the platform files of the
 flow, and it rebuilds no layout, so the layouts and both sign-off runs must
 be complete first (``make signoff``).
@@ -489,8 +514,7 @@ be complete first (``make signoff``).
      - Top (``foglia_spp``)
    * - ``LEVEL.gds``
      - routed slice, pin shapes also drawn as metal
-     - routed top after the hold ECO and Release 1.4's change, with the
-       slice GDS merged in
+     - routed top after its ECO, with the slice GDS merged in
    * - ``LEVEL.lef``
      - abstract from the slice flow, M6 bands open, VDD and VSS on the M6
        straps

@@ -967,20 +967,21 @@ Figures
 -------
 
 Setup at SS +58.5 ps at the slice, +32.6 ps at the top and +33.3 ps flat;
-hold at FF +10.2, +11.0 ps and +10.2 ps; with the coupling bound, setup
-+24.8 ps, +18.5 ps and +14.4 ps and hold +7.3 ps, +1.4 ps and
-+1.4 ps; skew 25.4 and 26.9 ps; IR drop 2.160% with both levels
-added at 1.25 times peak; power 22.29 mW and 121.10 mW; hold cells 1,422 and
-824 and 58.1 um2; SLVT 2.3% and 1.0%; placed cells 15,746 and 24,755 with clock, hold and repair buffers, spares and ties; 17,210 at synthesis.
-Mutants of the default draws: slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20;
-faults 8 of 8 and 9 of 9.
+hold at FF +10.2, +11.0 and +10.2 ps; with the coupling bound, setup +24.8,
++18.5 and +14.4 ps and hold +7.3, +1.4 and +1.4 ps; skew 25.4 and 26.9 ps;
+IR drop 2.160% with both levels added at 1.25 times peak; power 22.29 and
+121.10 mW; hold cells 1,422 (94.9 um2) and 824 (58.1 um2); SLVT 2.3% and
+1.0%; placed cells 15,746 and 24,755. Mutants of the default draws: slice
+29 of 30 and 19 of 20, top 30 of 30 and 18 of 20; faults 8 of 8 and 9 of 9.
+DRC: 68 of the slice's 126 windows (54.0%) and 440 of the top's 868
+(50.7%) checked on the release GDS, every draw clean (drc_06).
 
 Open items
 ----------
 
-* DRC of the grade's GDS: only each release run's own draw (36 of the
-  slice's 126 windows, TOP_DRC of the top's 868) is checked. Draws past half
-  of each die, as drc_04, were not run in this release.
+* DRC covers just over half of each die: 68 of the slice's 126 windows
+  and 440 of the top's 868, on the release run's GDS (drc_06). The rest is
+  unchecked, and the SRAMs are checked only as their LEF pins.
 * The slice's mutant draw of seed 5 catches 25 of 30 (83.3%, bar 85%), as
   in Release 1.4; the bench is locked, so its survivors and those of the
   other draws stay listed with the tests that they need (mutants_06).

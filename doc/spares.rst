@@ -196,9 +196,12 @@ counts are given with and without them.
 A metal-only change
 -------------------
 
-Release 1.4 made the first such change, on the top (*Release 1.4 change: a
-metal-only fix of the register unit*), and the steps below are the ones it
-ran (``mk/eco_layout.mk``). They start from the released layout of the level.
+Release 1.4 made the first such change, on the 800 MHz grade's top
+(*Release 1.4 change: a metal-only fix of the register unit*), and the steps
+below are the ones it ran. Its make targets (``mk/eco_layout.mk``) and
+scripts stand at its commit 59093f1, where they can be rebuilt and run; a
+later change on the 1.0 GHz grade brings them back to the main line with
+its own change list. The steps start from the released layout of the level.
 
 1. Synthesise the changed RTL and compare its cones with the released
    netlist (``make metal-synth metal-cones``), then choose the cut points

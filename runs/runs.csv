@@ -72,3 +72,4 @@ signoff_1000_02,spp_slice,signoff_record,58.5,0.0,10.2,0,0,3005
 signoff_1000_02,foglia_spp,signoff_record,32.6,0.0,11.0,0,0,4534
 release_06,spp_slice,signoff_release,58.5,0.0,10.2,0,0,3005
 release_06,foglia_spp,signoff_release,32.6,0.0,11.0,0,0,4534
+drc_06,both,drc_draws,,,,,0,
