@@ -178,16 +178,22 @@ against it as before (``make equiv-placed`` and sign-off's ``equiv`` and
        port
    * - egress merge under the coupling bound
      - setup repair by sizing and swapping in place, ahead of the hold
-       repair, in the routed top's ECO, with coupling counted twice at SS
-       and a margin of 10 ps
+       repair, in the routed top's ECO, with coupling counted twice at SS,
+       a margin of 40 ps, and the port buffers sized too
      - the merge's select fans out to every data bit through five buffers
        and then a NOR2 on a 15 fF wire, which missed by 1.2 ps with
-       coupling counted; sizing eight cells gave +12.2 ps (trial_1000_02)
+       coupling counted; sizing eight cells gave +12.2 ps (trial_1000_02).
+       At a margin of 10 ps, ``scan_in[2]`` into ``u_slice_0`` then missed
+       by 19.6 ps with coupling in the own check, which the ECO's view had
+       at +16.8 ps (signoff_1000_01); at 40 ps the top's worst with
+       coupling is +18.5 ps and flat +14.4 ps (signoff_1000_02, release_06)
 
 SLVT is not needed for speed: the trial's routed databases use 2.3% SLVT
 cells at the slice (of 15,166) and 1.4% at the top (of 22,323), spares
 left out and counted apart (``make vt-share-final`` on trial_1000_01's
-final DEFs), against the cap of 32%. Hold repair is unchanged.
+final DEFs), against the cap of 32%; the release run's are 2.3% at the
+slice and 1.0% at the top (of 23,883) (release_06). Hold repair is
+unchanged.
 
 Area
 ----
