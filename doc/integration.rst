@@ -191,6 +191,11 @@ beat is accepted in the first cycle in which it is high. Both reset pins are
 bounded to one period of their clock from the pin to the synchronizer, and
 their hold is not checked.
 
+``ts_valid``, bit 0 of ``STATUS`` and every timestamp are undefined until
+``tmr_rst_n`` has been low for three running ``tmr_clk`` cycles, and while
+``tmr_clk`` is stopped. To keep them meaningful from power-up, run ``tmr_clk``
+and let the timer reset act before ``rst_n`` is released.
+
 Stream protocols
 ----------------
 
@@ -207,10 +212,11 @@ that succeed. The order of records is specified in *Foglia-SPP interface*,
 section "Ordering". Records of one queue pair always leave in stream order.
 Records of different pairs can leave in a different order from their events.
 
-The block accepts one beat a cycle when events are spread evenly over the
-four slices (QPN[1:0]) and events of one pair are at least seven cycles
-apart. ``in_tready`` is low for a short pause after every key-table write,
-and for the initialization after a core reset.
+The block accepts one beat a cycle when events are spread evenly over the four
+slices (QPN[1:0]) and events of one pair are at least seven cycles apart.
+Spread evenly means that each group of four events in stream order holds one
+event for each slice, in any order. ``in_tready`` is low for a short pause
+after every key-table write, and for the initialization after a core reset.
 
 Identification
 --------------

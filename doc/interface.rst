@@ -173,6 +173,8 @@ the memory-key field holds the pair's settings: [23:0] protection domain,
 [27:24] allowed access, [31:30] new state (0 ``RESET``, 1 ``READY``,
 2 ``ERROR``; 3 is taken as ``ERROR``).
 
+Bits that a beat's kind does not name are ignored.
+
 A beat of any other kind (0x0, 0x8 to 0xF) is not passed on. It produces an
 ``ERROR`` record with code 1.
 
@@ -200,7 +202,8 @@ one layout.
    * - 127:124
      - Record type
    * - 123:100
-     - QPN of the event (register address for ``REG_DATA``)
+     - QPN of the event (register address for ``REG_DATA``, and zero in
+       [123:108])
    * - 99:96
      - Status
    * - 95:72
@@ -264,7 +267,7 @@ given.
      - 1 ``NAK_RETRY``
      - NAK inside the window, resend from the PSN field
      - event PSN
-     - [7:0] credit count
+     - [7:0] new credit count
    * - 0x2 ``ACK``
      - 2 ``STALE``
      - PSN outside the window, ignored
@@ -580,6 +583,7 @@ changes nothing. A successful write produces no record.
      - [31:0] key-table entries committed since reset
 
 The counters wrap at 2^32. ``EVENTS`` counts beats of kinds 0x1 to 0x4.
+Bits that the map does not name read as zero.
 
 The low byte of ``ID`` is the revision of the block's function. It is 0
 through Release 1.3 and 1 from Release 1.4, whose change to orphaned key
@@ -606,8 +610,9 @@ Timestamp
 domain by a four-phase handshake, where it becomes ``ts_now``. ``ts_valid`` is
 low after a core reset until the first value arrives, and low while the timer
 domain is in reset and until the first value after that reset arrives. While
-``ts_valid`` is low, records carry zero in place of the timestamp and
-``ts_now`` keeps its last value.
+``ts_valid`` is low, records carry zero in place of the timestamp. A core
+reset clears ``ts_now`` to zero. Otherwise ``ts_now`` keeps its last value
+while ``ts_valid`` is low.
 
 The age bound follows from the handshake. The timer side samples ``tmr_ts``
 into a holding register and raises its request only when both request and
@@ -620,11 +625,12 @@ keeps it until the next sample is loaded, one handshake later. The sampled
 value can itself be one timer period old. The age of ``ts_now``, the time
 since ``tmr_ts`` last held that value, is therefore at most 9T + 12t.
 
-A ``TIMESTAMP`` register read returns ``ts_now`` as it was at most four cycles
-after the read beat was accepted, so the value it returns was on ``tmr_ts`` no
-more than 9T + 16t before the read beat was accepted, and never later than
-the record leaving. A record's timestamp is the value that ``ts_now`` held at
-most four cycles before its slice accepted the event.
+A ``TIMESTAMP`` or ``STATUS`` read returns ``ts_now`` or ``ts_valid`` as it was
+at most four cycles after the read beat was accepted, so the value that a
+``TIMESTAMP`` read returns was on ``tmr_ts`` no more than 9T + 16t before the
+read beat was accepted, and never later than the record leaving. A record's
+timestamp is the value that ``ts_now`` held at most four cycles before its
+slice accepted the event.
 
 The bounds depend on the core period, so each speed grade (*Foglia-SPP
 specification*, section "Speed grades") has its own.
@@ -674,7 +680,8 @@ Where two requests can meet, the outcome is as follows.
        be accepted ahead of a parked one of another pair, so this order is
        not the stream order.
    * - Records of different slices, and ``REG_DATA`` and ``ERROR`` records
-     - The order between them is free.
+     - The order between them is free. ``REG_DATA`` and ``ERROR`` records
+       leave in stream order among themselves.
    * - ``KEY_WRITE`` against lookups
      - A lookup of an event that entered before the second half reads the
        old entry. A lookup of an event that entered after it reads the new
@@ -682,6 +689,10 @@ Where two requests can meet, the outcome is as follows.
        of an earlier event has returned and the entry is committed. That
        takes about 20 cycles at full traffic and more with parked events,
        and lasts while ``out_tready`` is held low with records waiting.
+       After a second half that finds no matching first half, ``in_tready``
+       is low until the half is dropped: two cycles when nothing waits ahead
+       of it, longer while its ``ERROR`` record waits for room in the record
+       buffer.
    * - ``REG_WRITE`` against traffic and ``REG_READ``
      - A read returns every write that entered before it. ``EVENTS`` and
        ``ERRORS`` count exactly the beats that entered before the read.
@@ -707,16 +718,23 @@ cycles or fewer after ``rst_n`` rises (plus two cycles for the synchronizer).
 The first beat is accepted in the first cycle in which ``in_tready`` is high.
 
 A timer reset (``tmr_rst_n`` low) resets only the timer domain. ``ts_now``
-keeps its value, ``ts_valid`` falls within four ``clk`` cycles, and the
-handshake restarts when the reset ends. Event traffic goes on undisturbed.
+keeps its value, ``ts_valid`` falls within four ``clk`` cycles of the timer
+reset acting, and the handshake restarts when the reset ends. Event traffic
+goes on undisturbed.
+
+``ts_valid``, bit 0 of ``STATUS`` and every timestamp are undefined until
+``tmr_rst_n`` has been low for three running ``tmr_clk`` cycles, and while
+``tmr_clk`` is stopped. To keep them meaningful from power-up, run ``tmr_clk``
+and let the timer reset act before ``rst_n`` is released.
 
 Throughput and latency
 ----------------------
 
 The block accepts one beat a cycle when the events are spread evenly over the
-four slices and events of one pair are at least seven cycles apart. One slice
-accepts one event every two cycles. A pair's lock is held from acceptance at
-cycle A to the write-back at A+5, six cycles. A key lookup returns to the slice
-within six cycles of its request when no other slice uses the same bank. An
-event whose pair is locked waits in the slice's hold queue, and other pairs
-pass it.
+four slices and events of one pair are at least seven cycles apart. Spread
+evenly means that each group of four events in stream order holds one event
+for each slice, in any order. One slice accepts one event every two cycles. A
+pair's lock is held from acceptance at cycle A to the write-back at A+5, six
+cycles. A key lookup returns to the slice within six cycles of its request
+when no other slice uses the same bank. An event whose pair is locked waits in
+the slice's hold queue, and other pairs pass it.

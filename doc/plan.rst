@@ -207,9 +207,11 @@ A key entry is written as two halves into a staging register, as the
 *Foglia-SPP interface* section "Key table" specifies. The write must not
 overtake lookups of events that entered before it, and lookups of later
 events must see it. The dispatcher lowers ``in_tready`` as soon as it accepts
-a second half at the pins. An orphan half, which the register unit drops,
-reopens the port at once. For a valid one the commit waits until, for every
-slice, all of these hold:
+a second half at the pins. After an orphan second half, which the register
+unit drops, the port stays closed until the half is dropped: two cycles when
+nothing waits ahead of it, longer while its ``ERROR`` record waits for room in
+the record buffer. For a valid one the commit waits until, for every slice,
+all of these hold:
 
 * its dispatch FIFO is empty,
 * its ingress credit count is back at four,
@@ -227,11 +229,12 @@ also seeing ``key_quiet`` low for that event. The commit then writes the bank,
 and dispatch resumes in the next cycle.
 
 The pause lasts about 20 cycles when a few lookups are queued (estimate). A
-hold queue full of events of one pair stretches it to about 60 cycles,
-because each parked event holds the lock for six. While ``out_tready`` is
-held low the pause lasts until egress drains, since events that cannot
-complete keep ``key_quiet`` low. Key-table writes are rare, so the pause does
-not matter at the workload.
+hold queue full of events of one pair stretches it to about 130 cycles
+(estimate), because about twenty events of the pair then wait in the hold
+queue and the buffers in front of it, and each holds the lock for six. While
+``out_tready`` is held low the pause lasts until egress drains, since events
+that cannot complete keep ``key_quiet`` low. Key-table writes are rare, so the
+pause does not matter at the workload.
 
 Egress merge
 ~~~~~~~~~~~~

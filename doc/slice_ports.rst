@@ -138,6 +138,7 @@ event arrives and the credit for that event returns at the earliest three
 cycles after it was sent, an event is always covered by one or the other.
 
 Key requests are served in request order for each slice, so results return in
-that order. The slice checks that ``key_rsp_slot`` equals the slot of its
-oldest outstanding request. A mismatch is a design fault, and an assertion
-in the slice's completion buffer stops the simulation on it.
+that order. A key result can come at any latency after its request. The slice
+checks that ``key_rsp_slot`` equals the slot of its oldest outstanding
+request. A mismatch is a design fault, and an assertion in the slice's
+completion buffer stops the simulation on it.
