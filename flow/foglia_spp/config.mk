@@ -83,7 +83,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# The builder's own bound leaves about 7 ps for routing under the 27 ps that
+# The builder's own bound leaves about 10 ps for routing under the 30 ps that
 # the top's flops are held to: routed trees came out 5 to 7 ps above the
 # builder's estimate at SS.
 export CTS_MAX_SKEW = 20
